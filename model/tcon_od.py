@@ -24,6 +24,9 @@ SETTLE_CYCLES = 250
 LINK_SETTLE_CYCLES = 64
 LATE_PACKET_GUARD = 8
 
+# Request and beat crossings, address and unpacker of one fetch, beside the memory's latency
+FETCH_CROSSING_CYCLES = 64
+
 # Write FIFO entries pushed during a write stall: at most this many always fit,
 # at least OVERFLOW_SURE always overflow the 32 entries
 OVERFLOW_SAFE = 29
@@ -68,6 +71,8 @@ class AxiSettings:
     read_stalls: list = field(default_factory=list)
     read_errors: list = field(default_factory=list)
     write_errors: list = field(default_factory=list)
+    # (pix cycle, latency): the first read burst from that cycle gets an error after that many mem cycles
+    read_errors_after: list = field(default_factory=list)
     # (base, bytes) of every frame buffer, filled in from the model's run
     regions: list = field(default_factory=list)
 
@@ -81,6 +86,7 @@ class AxiSettings:
         text += [f"write_stall {cycle} {length}" for cycle, length in self.write_stalls]
         text += [f"read_stall {cycle} {length}" for cycle, length in self.read_stalls]
         text += [f"read_error {number}" for number in self.read_errors]
+        text += [f"read_error_after {cycle} {latency}" for cycle, latency in self.read_errors_after]
         text += [f"write_error {number}" for number in self.write_errors]
         text += [f"region {base} {size}" for base, size in self.regions]
         return text + ["end"]
@@ -141,6 +147,7 @@ class Frame:
         self.lines = 0
         self.boundary = None
         self.either_from = None
+        self.stop_line = None
 
 
 class Model:
@@ -218,6 +225,8 @@ class Model:
             stall_at.setdefault(cycle, []).append(("write", length))
         for cycle, length in axi.read_stalls:
             stall_at.setdefault(cycle, []).append(("read", length))
+        for cycle, latency in axi.read_errors_after:
+            stall_at.setdefault(cycle, []).append(("read_error", latency))
 
         in_reset = True
         mem_low = False
@@ -235,8 +244,10 @@ class Model:
             for kind, length in stall_at.get(t, ()):
                 if kind == "write":
                     self.write_stall(t, length)
-                else:
+                elif kind == "read":
                     self.read_stall(t, length)
+                else:
+                    self.read_error_after(t, length)
 
             valid = line & VALID
             if not line & PIX_RESET_N:
@@ -371,6 +382,9 @@ class Model:
         frame.lines += 1
         run["y"] = y
         run["active"] = y < frame.height
+        if frame.stop_line is not None and y >= frame.stop_line:
+            frame.computing = False
+            frame.overdriven = False
         if run["active"] and frame.computing:
             run["previous"] = frame.read_record.previous_line(y, frame.coefficients, self.taps)
         record = frame.write_record
@@ -615,6 +629,30 @@ class Model:
             frame.overdriven = False
         else:
             self.mask_flags("late_fetch", "overdrive")
+
+    def read_error_after(self, t, latency):
+        """The first read burst from the start of an even active line t gets an error.
+
+        That burst is the fetch released when the previous path ends the line, so the flush
+        lands during this line or the next, and every later line of the frame passes through.
+        """
+        frame = self.frame
+        if frame is None or frame.boundary is not None or not frame.computing:
+            raise ScenarioError(f"read error after cycle {t} outside an overdriven frame")
+        starts = [run.start for run in self.frame_runs(frame)]
+        y = starts.index(t) if t in starts else None
+        if y is None or y % 2 or y < 2 * (self.half + 1):
+            raise ScenarioError(f"read error after cycle {t} is not at the start of an even line from {2 * (self.half + 1)}")
+        fetched = y // 2 + self.taps - self.half
+        if fetched >= frame.height // 2 or len(starts) < y + 3:
+            raise ScenarioError(f"read error after cycle {t} has no fetch or no line after it")
+        if mem_to_pix(latency) + FETCH_CROSSING_CYCLES > starts[y + 1] - starts[y]:
+            raise ScenarioError(f"read error after cycle {t} may land after the next line")
+        self.mark_either(frame, t, t)
+        frame.stop_line = y + 2
+        frame.reads_from = None
+        frame.read_record.state = "failed"
+        self.set_flag("axi_error")
 
     def write_stall(self, t, length):
         frame = self.frame

@@ -62,6 +62,10 @@ module axi_frame_store (
   bit read_error_burst[int];
   bit write_error_burst[int];
 
+  // Pix cycles from which the next read burst gets an error, one burst each, and its latency
+  int read_error_after[$];
+  int read_error_latency[int];
+
   // Frame buffers that bursts may reach; with none declared, every address is allowed
   longint region_base[MAX_REGIONS];
   longint region_bytes[MAX_REGIONS];
@@ -191,6 +195,11 @@ module axi_frame_store (
               count = $fscanf(fd, "%d", first);
               write_error_burst[first] = 1'b1;
             end
+            "read_error_after": begin
+              count = $fscanf(fd, "%d %d", first, second) - 1;
+              read_error_after.push_back(first);
+              read_error_latency[first] = second;
+            end
             "region": begin
               count = $fscanf(fd, "%d %d", base, bytes) - 1;
               if (region_count < MAX_REGIONS) begin
@@ -221,9 +230,11 @@ module axi_frame_store (
       report("latency or stall settings out of range");
     end
     random_state = {32'(seed), ~32'(seed)};
+    read_error_after.sort();
     $display("frame store: seed %0d, read latency %0d..%0d, write latency %0d..%0d, ready stalls %0d%%, %0d write stalls, %0d read stalls, %0d read errors, %0d write errors, %0d regions",
              seed, read_latency_min, read_latency_max, write_latency_min, write_latency_max, ready_stall_pct,
-             write_stall_count, read_stall_count, read_error_burst.num(), write_error_burst.num(), region_count);
+             write_stall_count, read_stall_count, read_error_burst.num() + read_error_after.size(),
+             write_error_burst.num(), region_count);
   end
 
   // Storage
@@ -466,13 +477,25 @@ module axi_frame_store (
       end
 
       // Read address
+      // A timed error is answered at its own latency. The random latency is drawn all the same, so
+      // the later bursts of the run keep theirs.
       if (arvalid && arready) begin
+        bit error;
+        int latency;
+
+        error = read_error_burst.exists(read_burst_number);
+        latency = pick(read_latency_min, read_latency_max);
+        if (read_error_after.size() > 0 && pix_cycle >= read_error_after[0]) begin
+          error = 1'b1;
+          latency = read_error_latency[read_error_after[0]];
+          void'(read_error_after.pop_front());
+        end
         check_read_burst(araddr, int'(arlen) + 1);
         ar_address.push_back(araddr);
         ar_beats.push_back(int'(arlen) + 1);
-        ar_error.push_back(read_error_burst.exists(read_burst_number));
-        ar_due.push_back(mem_cycle + pick(read_latency_min, read_latency_max));
-        if (read_error_burst.exists(read_burst_number)) begin
+        ar_error.push_back(error);
+        ar_due.push_back(mem_cycle + latency);
+        if (error) begin
           $display("frame store: read burst %0d at 0x%08h gets SLVERR", read_burst_number, araddr);
         end
         read_burst_number++;

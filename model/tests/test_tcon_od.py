@@ -210,5 +210,30 @@ class Reset(unittest.TestCase):
         self.assertEqual(set(outputs(expect, starts[1], len(expect))), {BOOSTED})
 
 
+class ReadError(unittest.TestCase):
+    def test_error_after_line_start(self):
+        # The fetch released by line 4 fails: lines 4 and 5 may pass, from line 6 every pair passes
+        size = (16, 16)
+        timing = FrameTiming(size, period=80, blank_lines=4)
+        stimulus = start_run(setup_packets(size, table=boost_table()))
+        starts = [send_frame(stimulus, timing, [[colour] * 8] * 16) for colour in (GREY, LIGHT)]
+        expect = Model(4).run(stimulus.lines, AxiSettings(read_errors_after=[(starts[1][4], 8)]))
+
+        modes = [fields(line)["mode"] for line in expect[starts[1][0] + 6:] if fields(line)["valid"]]
+        self.assertEqual(modes, [0] * 32 + [1] * 16 + [0] * 80)
+        self.assertEqual(outputs(expect, starts[1][0], starts[1][4]), [BOOSTED] * 32)
+        self.assertEqual(set(outputs(expect, starts[1][6], len(expect))), {LIGHT})
+        self.assertEqual(fields(expect[-1])["flags"], FLAG_BIT["axi_error"])
+
+    def test_error_needs_a_fetch(self):
+        size = (16, 16)
+        timing = FrameTiming(size, period=80, blank_lines=4)
+        stimulus = start_run(setup_packets(size, table=boost_table()))
+        starts = [send_frame(stimulus, timing, [[colour] * 8] * 16) for colour in (GREY, LIGHT)]
+        for line in (2, 5, 10):
+            with self.assertRaises(ScenarioError):
+                Model(4).run(stimulus.lines, AxiSettings(read_errors_after=[(starts[1][line], 8)]))
+
+
 if __name__ == "__main__":
     unittest.main()

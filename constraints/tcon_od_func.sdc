@@ -18,6 +18,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks mem_clk]
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
   set_case_analysis 0 [get_ports test_mode]
+} else {
+  # In the flow view only: scan_en and test_mode change only in shift, whose
+  # 40 ns setup the shift mode times. At the functional period they are no
+  # real path, and timing repair would spend itself on 12,500 scan enables.
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # Drivers and loads
@@ -60,17 +65,17 @@ set_input_delay {*}$pix_outside -min 0 [get_ports pix_rst_n]
 set_input_delay {*}$mem_outside -max [expr {0.4 * $mem_period}] [get_ports mem_rst_n]
 set_input_delay {*}$mem_outside -min 0 [get_ports mem_rst_n]
 
-# Test ports. Chains 0 to 6 are on pix_clk and chain 7 on mem_clk.
-set pix_test [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+# Test ports. Chains 0 to 5 are on pix_clk and chains 6 and 7 on mem_clk.
+set pix_test [get_ports {scan_en test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set_input_delay {*}$pix_outside -max [expr {0.4 * $pix_period}] $pix_test
 set_input_delay {*}$pix_outside -min 0 $pix_test
-set_input_delay {*}$mem_outside -max [expr {0.4 * $mem_period}] [get_ports {scan_in[7]}]
-set_input_delay {*}$mem_outside -min 0 [get_ports {scan_in[7]}]
-set pix_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$mem_outside -max [expr {0.4 * $mem_period}] [get_ports {scan_in[6] scan_in[7]}]
+set_input_delay {*}$mem_outside -min 0 [get_ports {scan_in[6] scan_in[7]}]
+set pix_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set_output_delay {*}$pix_outside -max [expr {0.4 * $pix_period}] $pix_scan_out
 set_output_delay {*}$pix_outside -min 0 $pix_scan_out
-set_output_delay {*}$mem_outside -max [expr {0.4 * $mem_period}] [get_ports {scan_out[7]}]
-set_output_delay {*}$mem_outside -min 0 [get_ports {scan_out[7]}]
+set_output_delay {*}$mem_outside -max [expr {0.4 * $mem_period}] [get_ports {scan_out[6] scan_out[7]}]
+set_output_delay {*}$mem_outside -min 0 [get_ports {scan_out[6] scan_out[7]}]
 
 # SRAM read
 set srams [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*" *]

@@ -30,17 +30,17 @@ set pix_outside [at_mean_arrival pix_clk]
 set mem_outside [at_mean_arrival mem_clk]
 set budget [expr {0.4 * $period}]
 
-# Scan chains 0 to 6 are on pix_clk and chain 7 on mem_clk
-set pix_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set pix_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+# Scan chains 0 to 5 are on pix_clk and chains 6 and 7 on mem_clk
+set pix_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set pix_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set_input_delay {*}$pix_outside -max $budget $pix_scan_in
 set_input_delay {*}$pix_outside -min 0 $pix_scan_in
 set_output_delay {*}$pix_outside -max $budget $pix_scan_out
 set_output_delay {*}$pix_outside -min 0 $pix_scan_out
-set_input_delay {*}$mem_outside -max $budget [get_ports {scan_in[7]}]
-set_input_delay {*}$mem_outside -min 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$mem_outside -max $budget [get_ports {scan_out[7]}]
-set_output_delay {*}$mem_outside -min 0 [get_ports {scan_out[7]}]
+set_input_delay {*}$mem_outside -max $budget [get_ports {scan_in[6] scan_in[7]}]
+set_input_delay {*}$mem_outside -min 0 [get_ports {scan_in[6] scan_in[7]}]
+set_output_delay {*}$mem_outside -max $budget [get_ports {scan_out[6] scan_out[7]}]
+set_output_delay {*}$mem_outside -min 0 [get_ports {scan_out[6] scan_out[7]}]
 
 # Resets, held inactive by the tester
 set_input_delay {*}$pix_outside -max $budget [get_ports pix_rst_n]

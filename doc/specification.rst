@@ -716,13 +716,16 @@ Scan
 ----
 
 Full scan with eight chains (``scan_in[7:0]``, ``scan_out[7:0]``), split by
-domain and balanced by flop count within a domain: seven on ``pix_clk`` and
-one on ``mem_clk``. In the first placement run the pix chains held 1,403 or
-1,404 flops and the mem chain 2,673, so the mem chain sets the shift length.
-No chain crosses a domain or ends on a synchronizer's first stage. Each reset
-synchronizer passes its port straight through when ``test_mode`` is high, so
-shift never drives a domain reset from chain data, and the tester holds both
-resets inactive during shift. The scan ports are declared in the RTL with
+domain and balanced by flop count within a domain: chains 0 to 5 on
+``pix_clk`` and chains 6 and 7 on ``mem_clk``. In run place-3 the pix chains
+hold 1,643 flops each and the mem chains 1,337 and 1,336, so the longest
+chain sets a shift of 1,643 cycles. The chains are stitched after global
+placement, each along a vertical stripe of its domain's flops. No chain
+crosses a domain or ends on a synchronizer's first stage: a first stage is
+stitched right ahead of the flop that it feeds. Each reset synchronizer
+passes its port straight through when ``test_mode`` is high, so shift never
+drives a domain reset from chain data, and the tester holds both resets
+inactive during shift. The scan ports are declared in the RTL with
 ``scan_out`` tied low there; the flow swaps in scan flops before the power
 grid and stitches the chains after global placement.
 
@@ -883,25 +886,32 @@ The synthesized counts (synth-1) decide between the two nearest values:
 Floorplan
 ---------
 
-The outline is a flow setting, 2,505 x 1,670 um at present, which is fixed
-at RTL freeze from the measured area. The core sits 15 um inside the die
-edge, snapped to the 0.48 x 3.78 um site (core from 15.36, 15.12 to 2489.76,
-1651.86 um). The rules below are those of the floorplan script, and the
-coordinates are those of run place-2.
+The outline is 2,544 x 1,696 um, fixed at RTL freeze (see Area and
+utilization). The core sits 15 um inside the die edge, snapped to the
+0.48 x 3.78 um site. The rules below are those of the floorplan script. The
+coordinates are those of run place-3, which was made on the earlier outline
+of 2,505 x 1,670 um (core from 15.36, 15.12 to 2489.76, 1651.86 um); on the
+frozen outline the same rules move the array and the table strip by the
+change in width and the north rows by the change in height.
 
 The ten line macros (596.48 x 118.78 um each) form an array of two columns
 and five rows along the north edge, west of the table strip. Each row holds
 one slot, with its high half (bits 95:48) in the west column and its low half
-in the east column, 140 um apart. The gap holds a 100 um corridor of cell
-rows between the two halos. Metal5 runs horizontally and the macros block
-Metal1 to Metal4, so the nets from the pin channels reach the band south of
-the array through this corridor (see run place-2). A macro's signal pins lie on its bottom edge
-in R0, so the rows alternate R0 and MX and face each other in pairs across a
-shared pin channel of 100 um, which holds a 20 um halo on each side and a
-60 um band of cell rows between. From one pair to the next the rows meet back
-to back with only the 20 um halo between them, and the last row faces south
-into the decoder, filter and converter band. No row lies within 20 um of a
-macro.
+in the east column. A macro's signal pins lie on its bottom edge in R0, so the
+rows alternate R0 and MX and face each other in pairs across a shared pin
+channel of 100 um. From one pair to the next the rows meet back to back with
+only the 20 um halo between them, and the last row faces south into the
+decoder, filter and converter band.
+
+The macros block Metal1 to Metal4 and Metal5 runs horizontally, so a net from
+a pin channel can reach the band south of the array only between the columns.
+The columns stand 300 um apart, and the 260 um between their halos is a
+corridor of wiring without cell rows from the bottom of the array to the top
+of the core. The two pin channels have no rows either: their nets leave the
+channel sideways on Metal3 and Metal5 and turn south in the corridor. The
+capture registers and slot multiplexers of the line buffer are placed by the
+tools south of the array, since the read data has two cycles to arrive (run
+place-3 compares this with the earlier floorplans).
 
 .. list-table::
    :header-rows: 1
@@ -909,7 +919,7 @@ macro.
    * - Row
      - Slot
      - Orientation
-     - y in place-2 (um)
+     - y in place-3 (um)
    * - 0
      - 0
      - R0
@@ -931,11 +941,11 @@ macro.
      - R0
      - 812.70 to 931.48
 
-The west column spans x = 745.92 to 1342.40 um and the east column 1482.40 to
-2078.88 um. The two even-line macros (784.48 x 118.78 um) sit in the
-south-west corner, bank 0 (MX) on the bottom edge of the core and bank 1 (R0)
-above it, facing each other across a channel of about 100 um (y = 15.12 to
-133.90 um and 230.58 to 349.36 um).
+The west column spans x = 585.60 to 1182.08 um and the east column 1482.40 to
+2078.88 um. The two even-line macros (784.48 x 118.78 um) sit side by side on
+the south edge of the core, both in MX with their pins facing north into the
+encoder above them (x = 15.36 to 799.84 um and 839.52 to 1624.00 um,
+y = 15.12 to 133.90 um).
 
 .. list-table::
    :header-rows: 1
@@ -943,62 +953,67 @@ above it, facing each other across a channel of about 100 um (y = 15.12 to
    * - Edge
      - Layer
      - Ports
-     - Allowed span in place-2 (um)
+     - Allowed span in place-3 (um)
    * - north
      - Metal2
-     - AXI write channels, ``mem_clk``, AXI read channels, west of the array
-     - 15 to 365, 370, 375 to 726
+     - AXI write channels, ``mem_clk`` and ``mem_rst_n``, AXI read channels,
+       west of the array
+     - 15 to 285, 290 and 292, 295 to 566
    * - west
      - Metal3
-     - ``vin_*``, from above the even-line channel to 70% of the height
-     - 449 to 1169
+     - ``vin_*``, from above the even-line macros to 60% of the height
+     - 154 to 1002
    * - east
      - Metal3
      - ``vout_*``, ``stat_*``
      - whole edge
    * - south
      - Metal2
-     - ``pix_clk``, ``pix_rst_n``, ``mem_rst_n``, ``scan_*``, ``test_mode``
+     - ``pix_clk``, ``pix_rst_n``, ``scan_*``, ``test_mode``
      - 1102 to 1402 (150 um either side of the middle)
 
-The pin placer picks each pin's place within its span. In place-2 the video
-input pins sit between y = 833 and 875 um and the video output pins between
-y = 795 and 841 um, near the middle of their edges.
+The pin placer picks each pin's place within its span. In place-3 the video
+input pins sit between y = 846 and 876 um and the video output pins between
+y = 802 and 832 um.
 
 Four region guides keep the cells of the largest units near their macros and
 pins during global placement, and keep other cells out. Each box is sized for
 its unit's cell area after scan insertion at a planned density of 45%. The
 AXI masters take the north-west under their pins, from the top down. The
-encoder takes the west above the even-line macros. The decoders, filter and
-converter take the band under the array, across its width. The table and
-interpolation take the east strip over the whole core height, whose width is
-the larger of 230 um and the table box's area over the core height. The
-guides are lifted before repair and legalization, and the placed densities
-are recorded in runs/.
+encoder takes a strip above the even-line macros, as wide as the two macros.
+The decoders, filter and converter take the band under the array, across its
+width. The table and interpolation take the east strip over the whole core
+height, whose width is the larger of 230 um and the table box's area over the
+core height. The guides are lifted before repair and legalization.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - Box in place-2 (um)
+     - Box in place-3 (um)
      - Cells
      - Cell area (um2)
+     - Density at global placement
    * - axi
-     - 15.4, 1564.9 to 725.9, 1651.9
+     - 15.4, 1538.5 to 565.6, 1651.9
      - 823
      - 27,515
+     - 46.9%
    * - encoder
-     - 15.4, 369.4 to 725.9, 727.7
+     - 15.4, 153.9 to 1624.0, 310.0
      - 6,211
      - 114,579
+     - 48.5%
    * - band
-     - 745.9, 574.9 to 2078.9, 792.7
+     - 585.6, 598.3 to 2078.9, 792.7
      - 9,025
      - 130,651
+     - 48.7%
    * - table
      - 2098.9, 15.1 to 2489.8, 1651.9
      - 10,306
      - 287,546
+     - 48.7%
 
 The power grid has straps of both nets on Metal5 and TopMetal1 over the
 whole core, macros included:
@@ -1043,32 +1058,32 @@ Area and utilization
 ~~~~~~~~~~~~~~~~~~~~
 
 Scan insertion swaps every flop (49.0 um2) for its scan twin (63.5 um2), so
-the 12,533 flops of synth-1 take 0.80 mm2 whatever the logic comes to.
+the 12,531 flops take 0.80 mm2 whatever the logic comes to. The outline is
+derived from the area measured at the start of global placement, with the
+scan flops, the tie cells and the macros in, and before any repair buffer
+(run place-3):
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Count
      - Area (mm2)
-   * - line macros, 596.48 x 118.78 um
-     - 10
+   * - line macros, 10 of 596.48 x 118.78 um
      - 0.708
-   * - even-line macros, 784.48 x 118.78 um
-     - 2
+   * - even-line macros, 2 of 784.48 x 118.78 um
      - 0.186
-   * - cells of synth-1 with scan flops, buffers left out
-     - 45,269
-     - 1.24
-   * - total
-     -
-     - 2.13
+   * - cells, scan flops and tie cells included
+     - 1.284
+   * - total at the start of global placement
+     - 2.178
 
-At 52% the core needs 4.10 mm2, which a 3:2 core of 2,480 x 1,653 um gives.
-The present outline of 2,505 x 1,670 um has a core of 2,474 x 1,637 um
-(4.05 mm2), close to that. In place-2 repair and port buffers added cells
-until the utilization reached 56.5%, so the outline that is fixed at RTL
-freeze is derived from the placed area, not from synthesis.
+At 52% the core needs 4.189 mm2. With the core 15 um inside the die on each
+side, a 3:2 die of 2,544 x 1,696 um (4,314,624 um2) gives a core of 2,513.3 x
+1,665.8 um (4.187 mm2) and a starting utilization of 52.0%. This outline is
+fixed at RTL freeze. Runs place-3 to route-1 were made on the earlier outline
+of 2,505 x 1,670 um, where the same netlist starts at 53.8%. In place-3 repair
+and port buffers took the utilization to 56%, and in cts-1 the tree and hold
+buffers to 63%.
 
 Macro duty
 ~~~~~~~~~~
@@ -1182,8 +1197,28 @@ The farthest ``pix_clk`` sinks lie about 2.2 mm of tree from the clock pin
    * - skew between launching and capturing registers, at most
      - 0.6
 
-The script that measures insertion and skew over every ``pix_clk`` sink has
-not been run yet.
+The clock tree script builds each clock's trunk itself: a chain of
+``sg13g2_buf_16`` from the port to the centroid of the domain's register
+clock pins, one stage every 500 um at most and at least two (one beside the
+pin, one at the centre). For ``pix_clk`` that is 532 um from the pin on the
+south edge to (1269.6, 513.6) um, and for ``mem_clk`` 439 um from the north
+edge to (257.7, 1262.4) um (run cts-1). The tree builder then starts at the
+trunk's last net and runs through the root gates and the leaf gates, so that
+every gated branch hangs below one root and its latency balancer pads the
+shallow branches. The root gates stay beside their units instead of at the
+centre: ``sg13g2_slgcp_1`` is the kit's only clock gate with a test pin, and
+its output cannot drive a wire out to a region (a first run with the gates at
+the centre gave a slew of 1.05 ns at ``u_gate_table``). A run with the trunk
+continued by a scripted branch to each region's centroid gave taps that the
+tree builder could not balance against each other, with 2.1 ns of skew.
+
+The insertion and skew script (``make clock-insertion``) measures every
+``pix_clk`` sink. Its figures on the routed design are in the runs table; on
+the tree of run cts-1 with placement parasitics they are 3.86 to 4.65 ns at
+the slow corner (skew 0.79 ns) and 1.90 to 2.24 ns at the fast corner. The
+deepest branch has three gating levels (root gate, leaf gate, and the H-tree
+of a leaf gate that clocks a whole table bank), about 3.2 ns before padding,
+so the 3.0 ns cap is missed and stands in signoff/pending.
 
 Current-path stages
 ~~~~~~~~~~~~~~~~~~~

@@ -111,7 +111,7 @@ if {"floorplan" in $groups} {
   verdict "macro keep-outs" [expr {![llength $intruders]}] "halo $macro_halo um, [llength $intruders] rows or cells inside [lrange $intruders 0 1]"
 
   # Line rows from the top are R0, MX, R0 and so on, so that pins face a shared
-  # channel and the last row faces south. The even macros are MX below R0.
+  # channel and the last row faces south. Both even macros face north (MX).
   set line_rows {}
   set even_rows {}
   foreach inst $macros {
@@ -138,7 +138,7 @@ if {"floorplan" in $groups} {
   if {$row % 2} {
     lappend wrong "the last line row faces north"
   }
-  foreach entry [lsort -integer -index 0 $even_rows] expected {MX R0} {
+  foreach entry [lsort -integer -index 0 $even_rows] expected {MX MX} {
     if {[lindex $entry 1] ne $expected} {
       lappend wrong "[lindex $entry 2] [lindex $entry 1]"
     }
@@ -147,7 +147,7 @@ if {"floorplan" in $groups} {
     "[expr {$row + 1}] line rows, [llength $even_rows] even macros [lrange $wrong 0 1]"
 
   # Pin sides
-  set sides {vin_* west vout_* east stat_* east axi_* north mem_clk north pix_clk south pix_rst_n south mem_rst_n south
+  set sides {vin_* west vout_* east stat_* east axi_* north mem_clk north pix_clk south pix_rst_n south mem_rst_n north
     scan_en south test_mode south scan_in* south scan_out* south}
   set misplaced {}
   set axi_x {}

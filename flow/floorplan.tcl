@@ -123,15 +123,16 @@ set even_macros [lsort -dictionary $even_macros]
 
 # Line macros along the north edge, west of the table strip. Signal pins lie
 # on the bottom edge in R0. Rows face each other in pairs across a shared
-# channel (halo, rows, halo) and meet back to back with only a halo between
-# them, and the last row faces south into the read logic.
+# channel and meet back to back with only a halo between them, and the last
+# row faces south into the read logic.
 set halo $macro_halo
 set channel 100
 
-# Metal5 runs horizontally and the macros block Metal1 to Metal4, so nets from
-# the pin channels can reach the band south of the array only between the
-# columns: a corridor of 100 um of rows between the two halos.
-set column_gap 140
+# The macros block Metal1 to Metal4 and Metal5 runs horizontally, so a net
+# from a pin channel can reach the band south of the array only between the
+# columns. The corridor there is 260 um of wiring without rows between the
+# two halos, and the channels open into it.
+set column_gap 300
 set strip_width [expr {max(230, [dict get $region_area table] / ($core_top - $core_bottom))}]
 set master [[ord::get_db] findMaster $line_macro]
 set macro_width [ord::dbu_to_microns [$master getWidth]]
@@ -141,6 +142,7 @@ set array_right [snap_x [expr {$core_right - $strip_width - $halo}]]
 set array_left [snap_x [expr {$array_right - 2 * $macro_width - $column_gap}]]
 set top $core_top
 set row 0
+set channels {}
 foreach {west east} $line_macros {
   if {$row % 2 == 0} {
     set orient R0
@@ -154,33 +156,77 @@ foreach {west east} $line_macros {
   }
   if {$row % 2 == 0} {
     set top [expr {$y - $channel}]
+    if {2 * ($row + 1) < [llength $line_macros]} {
+      lappend channels [list $top $y]
+    }
   } else {
     set top [expr {$y - $halo}]
   }
   incr row
 }
 set array_bottom $y
+set array_top $core_top
 
-# Even-line macros in the south-west corner, facing each other across a channel
+# Even-line macros side by side along the south edge, both facing north into
+# the encoder above them
 set master [[ord::get_db] findMaster $even_macro]
 set even_width [ord::dbu_to_microns [$master getWidth]]
 set even_height [ord::dbu_to_microns [$master getHeight]]
-set y $core_bottom
-foreach name $even_macros orient {MX R0} {
-  place_macro -macro_name $name -location [list $core_left $y] -orientation $orient -exact
-  set even_top [expr {$y + $even_height}]
-  set y [snap_y [expr {$even_top + $channel}]]
+set x $core_left
+foreach name $even_macros {
+  place_macro -macro_name $name -location [list $x $core_bottom] -orientation MX -exact
+  set even_right [expr {$x + $even_width}]
+  set x [snap_x [expr {$even_right + 2 * $halo}]]
 }
+set even_top [expr {$core_bottom + $even_height}]
 
 foreach name [concat $line_macros $even_macros] {
   [$block findInst $name] setPlacementStatus FIRM
 }
-if {$array_left - $halo < $core_left + $even_width && $array_bottom - $halo < $even_top + $channel} {
-  utl::error FLW 2 "The line array reaches down onto the even-line macros at x = $array_left um; the outline is too small."
+if {$array_bottom - $halo < $even_top + $halo || $even_right + $halo > $array_right} {
+  utl::error FLW 2 "The macros do not fit the outline: even-line row ends at x = $even_right um."
 }
 
 # No rows within a halo of the macros
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+# The pin channels and the corridor carry only wires, so they get no rows.
+# The pins' nets leave the channels sideways on Metal3 and Metal5 and turn
+# south in the corridor. Placement blockages would do the same, but global
+# placement counts their area against every region.
+proc cut_box {x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  lassign [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}] x0 y0 x1 y1
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1} {
+      continue
+    }
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_left [$box xMin]
+    set row_right [$box xMax]
+    set row_bottom [$box yMin]
+    odb::dbRow_destroy $row
+    set left_sites [expr {($x0 - $row_left) / $site_width}]
+    if {$left_sites > 0} {
+      odb::dbRow_create $block ${name}_w $site $row_left $row_bottom $orient HORIZONTAL $left_sites $site_width
+    }
+    set right_start [expr {$row_left + (($x1 - $row_left + $site_width - 1) / $site_width) * $site_width}]
+    set right_sites [expr {($row_right - $right_start) / $site_width}]
+    if {$right_sites > 0} {
+      odb::dbRow_create $block ${name}_e $site $right_start $row_bottom $orient HORIZONTAL $right_sites $site_width
+    }
+  }
+}
+foreach span $channels {
+  lassign $span bottom top
+  cut_box $array_left $bottom [expr {$array_left + $macro_width}] $top
+  cut_box [expr {$array_right - $macro_width}] $bottom $array_right $top
+}
+cut_box [expr {$array_left + $macro_width}] $array_bottom [expr {$array_right - $macro_width}] $array_top
 
 # Pins
 proc port_names {args} {
@@ -194,24 +240,24 @@ set axi_right [expr {$array_left - $halo}]
 set clock_x [snap_x [expr {($margin + $axi_right) / 2}]]
 set middle [expr {$die_width / 2}]
 
-# mem_clk sits amid the AXI pins, the write channels to its west and the read channels to its east
+# mem_clk and mem_rst_n sit amid the AXI pins, the write channels to their west and the read channels to their east
 place_pin -pin_name mem_clk -layer Metal2 -location [list $clock_x $die_height] -pin_size {0.2 2} -force_to_die_boundary
+place_pin -pin_name mem_rst_n -layer Metal2 -location [list [expr {$clock_x + 2.4}] $die_height] -pin_size {0.2 2} -force_to_die_boundary
 set_io_pin_constraint -pin_names [port_names axi_aw* axi_w* axi_b*] -region top:$margin-[expr {$clock_x - 5}]
 set_io_pin_constraint -pin_names [port_names axi_ar* axi_r*] -region top:[expr {$clock_x + 5}]-$axi_right
-set_io_pin_constraint -pin_names [port_names vin_*] -region left:[expr {$even_top + $channel}]-[expr {$die_height * 0.7}]
+set_io_pin_constraint -pin_names [port_names vin_*] -region left:[expr {$even_top + $halo}]-[expr {$die_height * 0.6}]
 set_io_pin_constraint -pin_names [port_names vout_* stat_*] -region right:*
-set_io_pin_constraint -pin_names [port_names pix_clk pix_rst_n mem_rst_n scan_* test_mode] \
+set_io_pin_constraint -pin_names [port_names pix_clk pix_rst_n scan_* test_mode] \
   -region bottom:[expr {$middle - 150}]-[expr {$middle + 150}]
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 
 # Region guides. Global placement keeps each unit's cells inside its box and
 # other cells out of it. The AXI masters take the north-west under their pins,
-# the encoder the west above its macros, the decoders, filter and converter
+# the encoder the strip above its macros, the decoders, filter and converter
 # the band under the array, and the table and interpolation the east strip.
 set west_right [expr {$array_left - $halo}]
 set west_width [expr {$west_right - $core_left}]
 set band_width [expr {$array_right - $array_left}]
-set axi_bottom $core_top
 
 set report [open $build/floorplan_regions.rpt w]
 puts $report [format "%-8s %8s %8s %8s %8s %6s %9s  %s" region x0 y0 x1 y1 cells area_um2 modules]
@@ -224,15 +270,15 @@ foreach {name modules} $regions {
   switch $name {
     axi {
       set box [list $core_left [snap_y [expr {$core_top - $needed / $west_width}]] $west_right $core_top]
-      set axi_bottom [lindex $box 1]
     }
     encoder {
       set bottom [expr {$even_top + $halo}]
-      set box [list $core_left $bottom $west_right [expr {min($axi_bottom, $bottom + $needed / $west_width)}]]
+      set encoder_top [snap_y [expr {$bottom + $needed / ($even_right - $core_left)}]]
+      set box [list $core_left $bottom $even_right $encoder_top]
     }
     band {
       set top [expr {$array_bottom - $halo}]
-      set box [list $array_left [expr {max($core_bottom, $top - $needed / $band_width)}] $array_right $top]
+      set box [list $array_left [expr {max($encoder_top, $top - $needed / $band_width)}] $array_right $top]
     }
     table {
       set box [list [expr {$array_right + $halo}] $core_bottom $core_right $core_top]

@@ -1,4 +1,4 @@
-# Flow through global placement: make flow, or one stage by its database
+# Flow from synthesis to GDS: make flow, or one stage by its database
 
 FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 4
@@ -6,12 +6,12 @@ FLOW_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit
 
-# Outline in um, 3:2 for 52% utilization of the synthesized netlist with
-# scan; fixed at RTL freeze
-FLOW_DIE ?= 2505 1670
+# Outline in um, 3:2 for 52% utilization at the start of global placement,
+# with scan flops and macros; fixed at RTL freeze
+FLOW_DIE ?= 2544 1696
 
 # Share of the violating endpoints that timing repair at placement works on
-FLOW_TNS_PERCENT ?= 20
+FLOW_TNS_PERCENT ?= 50
 
 FLOW_SDC ?= constraints/tcon_od_func.sdc
 FLOW_SHIFT_SDC ?= constraints/tcon_od_shift.sdc
@@ -21,35 +21,87 @@ export FLOW_BUILD FLOW_THREADS FLOW_FILES FLOW_DIE FLOW_SDC FLOW_TNS_PERCENT TAP
 FLOW_SETUP := flow/setup.tcl
 FLOW_RUN = mkdir -p $(FLOW_BUILD) && /usr/bin/time -f "$@ %e s %M kB" -a -o $(FLOW_BUILD)/times.txt
 
-.PHONY: flow synth floorplan scan pdn place flow-check flow-clean
+.PHONY: flow synth floorplan scan pdn place cts route final gds flow-check flow-clean
 
 # A stage that fails leaves no database behind
 .DELETE_ON_ERROR:
 
-flow: place flow-check
+flow: gds flow-check
 
 synth: $(FLOW_BUILD)/1_synth.v
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 scan: $(FLOW_BUILD)/2_scan.odb
 pdn: $(FLOW_BUILD)/2_pdn.odb
 place: $(FLOW_BUILD)/3_place.odb
+cts: $(FLOW_BUILD)/4_cts.odb
+route: $(FLOW_BUILD)/5_route.odb
+final: $(FLOW_BUILD)/6_final.odb
+gds: $(FLOW_BUILD)/6_final.gds
 
-$(FLOW_BUILD)/1_synth.v: design.json $(FLOW_FILES) flow/synth.tcl $(FLOW_SETUP)
+# A stage runs again when the content of its scripts, constraints or
+# settings changes, not their dates. Each stage's stamp holds their digests
+# and is rewritten only when one of them differs.
+STAGE_SETTINGS = $(FLOW_DIE) $(FLOW_TNS_PERCENT) $(TAPS)
+STAGE_INPUTS_synth = design.json $(FLOW_FILES) flow/synth.tcl $(FLOW_SETUP)
+STAGE_INPUTS_floorplan = flow/floorplan.tcl $(FLOW_SETUP) $(FLOW_SDC)
+STAGE_INPUTS_scan = flow/scan.tcl $(FLOW_SETUP) $(FLOW_SDC)
+STAGE_INPUTS_pdn = flow/pdn.tcl $(FLOW_SETUP)
+STAGE_INPUTS_place = flow/place.tcl flow/stitch.tcl $(FLOW_SETUP) $(FLOW_SDC)
+STAGE_INPUTS_cts = flow/cts.tcl $(FLOW_SETUP) $(FLOW_SDC)
+STAGE_INPUTS_route = flow/route.tcl $(FLOW_SETUP) $(FLOW_SDC)
+STAGE_INPUTS_final = flow/final.tcl $(FLOW_SETUP) $(FLOW_SDC)
+
+.PHONY: stage-inputs
+$(FLOW_BUILD)/stamps/%.sha: stage-inputs
+	@mkdir -p $(@D)
+	@(sha256sum $(STAGE_INPUTS_$*) && echo "$(STAGE_SETTINGS)") > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/stamps/synth.sha
 	$(FLOW_RUN) $(YOSYS) -q -l $(FLOW_BUILD)/synth.log -c flow/synth.tcl
 
-$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_SETUP) $(FLOW_SDC)
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.v $(FLOW_BUILD)/stamps/floorplan.sha
 	$(FLOW_RUN) $(OPENROAD) -log $(FLOW_BUILD)/floorplan.log flow/floorplan.tcl
 
-$(FLOW_BUILD)/2_scan.odb: $(FLOW_BUILD)/2_floorplan.odb flow/scan.tcl $(FLOW_SETUP)
+$(FLOW_BUILD)/2_scan.odb: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/stamps/scan.sha
 	$(FLOW_RUN) $(OPENROAD) -log $(FLOW_BUILD)/scan.log flow/scan.tcl
 
-$(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/2_scan.odb flow/pdn.tcl $(FLOW_SETUP)
+$(FLOW_BUILD)/2_pdn.odb: $(FLOW_BUILD)/2_scan.odb $(FLOW_BUILD)/stamps/pdn.sha
 	$(FLOW_RUN) $(OPENROAD) -log $(FLOW_BUILD)/pdn.log flow/pdn.tcl
 
-$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_pdn.odb flow/place.tcl flow/stitch.tcl $(FLOW_SETUP) $(FLOW_SDC)
+$(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_pdn.odb $(FLOW_BUILD)/stamps/place.sha
 	$(FLOW_RUN) $(OPENROAD) -log $(FLOW_BUILD)/place.log flow/place.tcl
 	klayout -b -r flow/image.py -rd def_file=$(FLOW_BUILD)/3_place.def -rd png_file=$(FLOW_BUILD)/3_place.png
 	klayout -b -r flow/congestion_map.py -rd def_file=$(FLOW_BUILD)/3_place.def -rd report=$(FLOW_BUILD)/place_congestion.rpt -rd png_file=$(FLOW_BUILD)/3_congestion.png
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/stamps/cts.sha
+	$(FLOW_RUN) $(OPENROAD) -log $(FLOW_BUILD)/cts.log flow/cts.tcl
+
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/stamps/route.sha
+	$(FLOW_RUN) $(OPENROAD) -log $(FLOW_BUILD)/route.log flow/route.tcl
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/stamps/final.sha
+	$(FLOW_RUN) $(OPENROAD) -log $(FLOW_BUILD)/final.log flow/final.tcl
+	klayout -b -r flow/image.py -rd def_file=$(FLOW_BUILD)/6_final.def -rd png_file=$(FLOW_BUILD)/6_final.png
+
+# The GDS from the routed DEF, with the kit's cell and SRAM layouts. The
+# layer table's LEF paths count from the DEF's folder, so it is written there.
+KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
+FLOW_GDS_IN = $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds \
+  $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds \
+  $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+FLOW_LEF_IN = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
+  $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/sg13g2.lyt \
+	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(FLOW_LEF_IN) --reference-dir $(FLOW_BUILD) \
+	  --map-files $(FLOW_PLATFORM)/sg13g2.map
+	$(FLOW_RUN) klayout -zz -rd design_name=tcon_od -rd in_def=$(FLOW_BUILD)/6_final.def \
+	  -rd in_files="$(FLOW_GDS_IN)" -rd seal_file="" -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/gds.log 2>&1
 
 # Floorplan, scan and constraint checks on the placed database, then the
 # constraint checks of the shift mode
@@ -59,3 +111,10 @@ flow-check: $(FLOW_BUILD)/3_place.odb flow/check_floorplan.tcl $(FLOW_SHIFT_SDC)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC
+.PHONY: views
+views: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/tcon_od_slow.lib $(FLOW_BUILD)/tcon_od_fast.lib
+
+$(FLOW_BUILD)/tcon_od_%.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl
+	VIEW_CORNER=$* $(OPENROAD) -log $(FLOW_BUILD)/views_$*.log flow/views.tcl

@@ -28,7 +28,7 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 set target_utilization 52
 set macro_halo 20
 set signal_layers Metal2-Metal5
-set scan_chains {pix_clk 7 mem_clk 1}
+set scan_chains {pix_clk 6 mem_clk 2}
 set sdc $::env(FLOW_SDC)
 
 # Yosys needs only the paths above

@@ -1,0 +1,46 @@
+# Routing: global route with antenna repair, fill, detailed route
+source flow/setup.tcl
+read_db $build/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# Metal2 carries the cells' pins and Metal3 the rails' neighbours, so both
+# get less of their capacity in the global route. The same setting took the
+# congestion figures of the placement stage.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+# A few hundred overflowing edges at the channel mouths are left to the
+# detailed router; the report keeps their count.
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/route_congestion.rpt -verbose
+write_guides $build/route.guide
+
+# Antenna diodes on the global route's wires
+repair_antennas -iterations 5 -ratio_margin 20
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# Timing at the global route
+set report [open $build/route_timing.rpt w]
+foreach scene {slow fast} {
+  foreach clock {pix_clk mem_clk} {
+    foreach delay {max min} {
+      set ends [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -path_group $clock]
+      set slack [expr {[llength $ends] ? [format %.3f [sta::time_sta_ui [[lindex $ends 0] slack]]] : "none"}]
+      puts $report [format "%-5s %-8s %-5s %8s ns" $scene $clock [expr {$delay eq "max" ? "setup" : "hold"}] $slack]
+    }
+  }
+}
+close $report
+
+# Plain fill cells, before the detailed route; decap cells break Metal1 spacing on this kit
+filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+global_connect
+write_db $build/5_global.odb
+
+detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+write_db $build/5_route.odb

@@ -5,18 +5,19 @@ PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
 export TMPDIR ?= /tmp
 
-.PHONY: all ci formal function early clean
+.PHONY: all ci formal function early signoff signoff-run project-checks clean
 
 all: vectors bench
 
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
+include scripts/scripts.mk
 
 # The test command: model tests, the FIFO's reset test, the line-buffer proof,
-# bench and mutants on the RTL, flow through global placement with its
-# checks, and the early sign-off of the placed database
-ci: model-test vectors fifo-test formal function flow early
+# bench, coverage and mutants on the RTL, flow through global placement with
+# its checks, and the early sign-off of the placed database
+ci: model-test vectors fifo-test formal function place flow-check early
 
 # Proof of the line buffer's two-cycle access pattern at the built TAPS
 formal:
@@ -24,10 +25,23 @@ formal:
 	cd formal && sby -f -d ../build/formal/taps$(TAPS) line_buffer.sby taps$(TAPS)
 
 function: vectors
-	signoff run signoff/tcon_od.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	signoff run signoff/tcon_od.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 early: $(FLOW_BUILD)/3_place.odb
 	signoff run signoff/tcon_od.toml --early $(FLOW_BUILD)/3_place.odb -j $(SIGNOFF_JOBS) --out build/signoff/early
+
+# Every result from a clean checkout: the flow to GDS and the hand-off views,
+# the whole sign-off run in both modes, and the project's own checks. make -k
+# runs every check even when one misses its bar; the target fails if any does.
+signoff:
+	$(MAKE) -k signoff-run project-checks
+
+signoff-run: vectors views
+	signoff run signoff/tcon_od.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
+
+project-checks: vectors $(FLOW_BUILD)/6_final.odb
+	$(MAKE) -k scan-shift fourstate workload-power gating-share clock-insertion \
+	  scan-shift-mutant fourstate-mutant gating-share-mutant clock-insertion-mutant
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,100 @@
+
+# Clock gating share and clock insertion: make gating-share ODB=...,
+# make clock-insertion ODB=... [SPEF=... SPEF_FAST=...], and the mutant runs
+# that must fail
+CLOCK_SCRIPTS_DB = $(or $(ODB),$(FLOW_BUILD)/6_final.odb)
+CLOCK_SCRIPTS_RUN = FLOW_THREADS=2 timeout 300 openroad -no_init -no_splash -exit -threads 2
+GATING_OUT ?= build/scripts/gating
+CLOCK_OUT ?= build/scripts/clock
+
+# database, report folder
+GATING_SHARE = mkdir -p $(2) && GATING_ODB=$(1) GATING_OUT=$(2) $(CLOCK_SCRIPTS_RUN) -log $(2)/gating_share.log scripts/gating_share.tcl
+# database, slow SPEF, fast SPEF, report folder
+CLOCK_INSERTION = mkdir -p $(4) && CLOCK_ODB=$(1) CLOCK_SPEF=$(2) CLOCK_SPEF_FAST=$(3) CLOCK_OUT=$(4) $(CLOCK_SCRIPTS_RUN) -log $(4)/clock_insertion.log scripts/clock_insertion.tcl
+
+.PHONY: gating-share gating-share-mutant clock-insertion clock-insertion-mutant clock-insertion-spef-mutant
+
+gating-share:
+	$(call GATING_SHARE,$(CLOCK_SCRIPTS_DB),$(GATING_OUT))
+
+clock-insertion:
+	$(call CLOCK_INSERTION,$(CLOCK_SCRIPTS_DB),$(SPEF),$(SPEF_FAST),$(CLOCK_OUT))
+
+# Each mutant must fail on its own bar; a crash or a pass fails the target
+gating-share-mutant:
+	@mkdir -p $(GATING_OUT)/mutant
+	MUTATE_IN=$(CLOCK_SCRIPTS_DB) MUTATE_OUT=$(GATING_OUT)/mutant/ungated.odb $(CLOCK_SCRIPTS_RUN) scripts/mutate_ungate.tcl
+	@if $(call GATING_SHARE,$(GATING_OUT)/mutant/ungated.odb,$(GATING_OUT)/mutant/ungated) > $(GATING_OUT)/mutant/ungated.log 2>&1; then echo "Ungated mutant passed the gating check"; exit 1; fi
+	grep "^FAIL gated_flop_share_pct" $(GATING_OUT)/mutant/ungated.log
+	MUTATE_IN=$(CLOCK_SCRIPTS_DB) MUTATE_OUT=$(GATING_OUT)/mutant/logic.odb $(CLOCK_SCRIPTS_RUN) scripts/mutate_clock_from_logic.tcl
+	@if $(call GATING_SHARE,$(GATING_OUT)/mutant/logic.odb,$(GATING_OUT)/mutant/logic) > $(GATING_OUT)/mutant/logic.log 2>&1; then echo "Logic-clock mutant passed the gating check"; exit 1; fi
+	grep "^FAIL clock traces to no port or gate" $(GATING_OUT)/mutant/logic.log
+
+# The chain is measured with the placement estimate, since the SPEF has no
+# parasitics for the new nets. The altered sink must be the latest one.
+clock-insertion-mutant:
+	@mkdir -p $(CLOCK_OUT)/mutant
+	MUTATE_IN=$(CLOCK_SCRIPTS_DB) MUTATE_OUT=$(CLOCK_OUT)/mutant/chain.odb $(CLOCK_SCRIPTS_RUN) scripts/mutate_buffer_chain.tcl
+	@if $(call CLOCK_INSERTION,$(CLOCK_OUT)/mutant/chain.odb,,,$(CLOCK_OUT)/mutant/chain) > $(CLOCK_OUT)/mutant/chain.log 2>&1; then echo "Buffer-chain mutant passed the insertion check"; exit 1; fi
+	grep "^FAIL pix_skew_ns" $(CLOCK_OUT)/mutant/chain.log
+	awk '/^pix_clk, slow corner/ {found = 1} found && /^Latest sinks/ {getline; print; exit}' $(CLOCK_OUT)/mutant/chain/clock_insertion.rpt | grep -F -f $(CLOCK_OUT)/mutant/chain.sink
+
+# Scan shift simulation and four-state reset run: make scan-shift NETLIST=...,
+# make fourstate NETLIST=..., and the mutant runs that must fail. Before the
+# final netlist exists, make scan-netlist ODB=... writes one from a database
+# to build/scripts/scan_netlist/tcon_od.v.
+SCAN_NETLIST = $(or $(NETLIST),$(FLOW_BUILD)/6_final.v)
+SCAN_OUT ?= build/scripts/scan_shift
+SCAN_MUTANT_OUT ?= build/scripts/scan_shift_mutant
+FOURSTATE_NETLIST = $(or $(NETLIST),$(FLOW_BUILD)/1_synth.v)
+FOURSTATE_OUT ?= build/scripts/fourstate
+FOURSTATE_MUTANT_OUT ?= build/scripts/fourstate_mutant
+
+.PHONY: scan-shift scan-shift-mutant scan-netlist fourstate fourstate-mutant
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --netlist $(SCAN_NETLIST) --out $(SCAN_OUT)
+
+scan-netlist:
+	@mkdir -p build/scripts/scan_netlist
+	SCAN_ODB=$(or $(ODB),$(FLOW_BUILD)/6_final.odb) SCAN_NETLIST_OUT=build/scripts/scan_netlist/tcon_od.v \
+		timeout 300 openroad -no_init -no_splash -exit -threads 2 scripts/scan_shift_write_netlist.tcl
+
+# mutation, failure line the run must print; exit status 1 is a missed bar, 2 a run that could not be made
+SCAN_MUTANT = $(PYTHON) scripts/scan_shift_mutate.py $(1) $(SCAN_NETLIST) $(SCAN_MUTANT_OUT)/$(1).v && \
+	{ $(PYTHON) scripts/scan_shift.py --netlist $(SCAN_MUTANT_OUT)/$(1).v --out $(SCAN_MUTANT_OUT)/$(1) \
+		> $(SCAN_MUTANT_OUT)/$(1).log 2>&1; status=$$?; \
+	  [ $$status -eq 1 ] || { echo "$(1) mutant: exit status $$status, not a missed bar"; exit 1; }; } && \
+	grep -E "$(2)" $(SCAN_MUTANT_OUT)/$(1).log
+
+# One SCD cut, SCD swapped between two chains, and a clock gate's test pin tied low
+scan-shift-mutant:
+	@mkdir -p $(SCAN_MUTANT_OUT)
+	$(call SCAN_MUTANT,cut,^FAIL chain [0-9]+ break after)
+	$(call SCAN_MUTANT,swap,^FAIL chain [0-9]+ chain ends on scan_out)
+	$(call SCAN_MUTANT,gate,^FAIL chain [0-9]+ [0-9]+ of [0-9]+ bits came back wrong)
+
+fourstate:
+	$(PYTHON) scripts/fourstate.py --netlist $(FOURSTATE_NETLIST) --out $(FOURSTATE_OUT)
+
+# output whose flop loses its reset
+FOURSTATE_MUTANT = $(PYTHON) scripts/fourstate_mutate.py $(1) $(FOURSTATE_NETLIST) $(FOURSTATE_MUTANT_OUT)/$(1).v && \
+	{ $(PYTHON) scripts/fourstate.py --netlist $(FOURSTATE_MUTANT_OUT)/$(1).v --out $(FOURSTATE_MUTANT_OUT)/$(1) \
+		> $(FOURSTATE_MUTANT_OUT)/$(1).log 2>&1; status=$$?; \
+	  [ $$status -eq 1 ] || { echo "$(1) mutant: exit status $$status, not a missed bar"; exit 1; }; } && \
+	grep "^FAIL $(1) unknown" $(FOURSTATE_MUTANT_OUT)/$(1).log
+
+# A flop of each domain that holds its value while idle, so it stays unknown
+fourstate-mutant:
+	@mkdir -p $(FOURSTATE_MUTANT_OUT)
+	$(call FOURSTATE_MUTANT,axi_awvalid)
+	$(call FOURSTATE_MUTANT,stat_packet_error)
+
+# A SPEF without the pix_clk port net must fail the annotation check
+clock-insertion-spef-mutant:
+	@test -n "$(SPEF)" || (echo "SPEF is required"; exit 1)
+	@mkdir -p $(CLOCK_OUT)/mutant
+	python3 scripts/mutate_spef_drop_net.py $(SPEF) $(CLOCK_OUT)/mutant/no_clock_slow.spef pix_clk
+	python3 scripts/mutate_spef_drop_net.py $(or $(SPEF_FAST),$(SPEF)) $(CLOCK_OUT)/mutant/no_clock_fast.spef pix_clk
+	@if $(call CLOCK_INSERTION,$(CLOCK_SCRIPTS_DB),$(CLOCK_OUT)/mutant/no_clock_slow.spef,$(CLOCK_OUT)/mutant/no_clock_fast.spef,$(CLOCK_OUT)/mutant/no_clock) > $(CLOCK_OUT)/mutant/no_clock.log 2>&1; then echo "SPEF mutant passed the insertion check"; exit 1; fi
+	grep "^FAIL clock net driven by pix_clk has no parasitics" $(CLOCK_OUT)/mutant/no_clock.log

@@ -14,9 +14,10 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-# A few hundred overflowing edges at the channel mouths are left to the
-# detailed router; the report keeps their count.
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/route_congestion.rpt -verbose
+# The overflowing edges at the channel mouths are left to the detailed
+# router; more rounds of the global router did not remove them (route-1).
+# The report keeps their count.
+global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $build/route_congestion.rpt -verbose
 write_guides $build/route.guide
 
 # Antenna diodes on the global route's wires

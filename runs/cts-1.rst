@@ -85,7 +85,11 @@ leaves ``test_mode`` free. The functional misses are a line macro's read
 enable, whose launching register sits south of the array 600 um away, and the
 prefetch FIFO's head, both now measured against a propagated clock.
 
-What would shorten the tree, not tried in this session: the root gates moved
-to the centroid of their own sinks (leaf gates too), so that each gate drives
-a short wire into its tree; fewer buffers on the H-tree's segments; and
-``test_mode`` held at 0 in the flow view.
+One more try ran on the frozen outline (place-4), with every clock gate moved
+to the centroid of the clock pins that it drives before the tree and
+``test_mode`` held at 0 in the flow view: ``pix_clk`` insertion 3.58 to
+4.43 ns, skew 0.86 ns. Shorter gate wires took 0.2 ns off the deepest
+branch, not enough to change the verdict, so the committed script keeps the
+gates where placement put them. What the deepest branch needs is fewer
+levels: fewer buffers on the H-tree's segments, or a table bank split over
+more leaf gates.

@@ -883,6 +883,14 @@ The synthesized counts (synth-1) decide between the two nearest values:
 
 ``TAPS`` is therefore 4, as planned.
 
+RTL freeze
+----------
+
+The RTL is frozen at the sources of commit 78a3053, which every run from
+place-1 on has used. The outline follows from its measured area (see Area
+and utilization). A change to the RTL from here on needs a reason from a
+report, a review or a failing test, named in its commit.
+
 Floorplan
 ---------
 

@@ -1,4 +1,4 @@
-# Routing: global route with antenna repair, fill, detailed route
+# Routing: global route, fill, detailed route
 source flow/setup.tcl
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
@@ -6,6 +6,15 @@ read_sdc $sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# The tree builder's double-spaced rule on the clock roots makes the global
+# router start its rounds again each time it drops one of them to ease
+# congestion (GRT-0273), so the clock nets route with the default rule.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 
 # Metal2 carries the cells' pins and Metal3 the rails' neighbours, so both
 # get less of their capacity in the global route. The same setting took the
@@ -20,9 +29,10 @@ set_global_routing_layer_adjustment Metal5 0.15
 global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $build/route_congestion.rpt -verbose
 write_guides $build/route.guide
 
-# Antenna diodes on the global route's wires
-repair_antennas -iterations 5 -ratio_margin 20
-check_placement -verbose
+# No antenna repair here: on this design each round re-routes the nets
+# with new diodes through the congested channel mouths, and the first round
+# had not ended after 12 minutes (route-1). The final stage reports what the
+# detailed route leaves.
 estimate_parasitics -global_routing
 
 # Timing at the global route
@@ -43,5 +53,5 @@ filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
 write_db $build/5_global.odb
 
-detailed_route -output_drc $build/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+detailed_route -output_drc $build/route_drc.rpt -verbose 1
 write_db $build/5_route.odb

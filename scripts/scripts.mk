@@ -98,3 +98,34 @@ clock-insertion-spef-mutant:
 	python3 scripts/mutate_spef_drop_net.py $(or $(SPEF_FAST),$(SPEF)) $(CLOCK_OUT)/mutant/no_clock_fast.spef pix_clk
 	@if $(call CLOCK_INSERTION,$(CLOCK_SCRIPTS_DB),$(CLOCK_OUT)/mutant/no_clock_slow.spef,$(CLOCK_OUT)/mutant/no_clock_fast.spef,$(CLOCK_OUT)/mutant/no_clock) > $(CLOCK_OUT)/mutant/no_clock.log 2>&1; then echo "SPEF mutant passed the insertion check"; exit 1; fi
 	grep "^FAIL clock net driven by pix_clk has no parasitics" $(CLOCK_OUT)/mutant/no_clock.log
+
+# Workload power ratios and SRAM enable duty: make workload-power
+# [NETLIST=... SPEF=...], or ODB=... for a placed database with parasitics
+# estimated from placement; and the runs that must fail
+POWER_OUT ?= build/scripts/power
+POWER_MUTANT_OUT ?= build/scripts/power_mutant
+POWER_ARGS = $(if $(ODB),--odb $(ODB) $(if $(NETLIST),--netlist $(NETLIST)) $(if $(SPEF),--spef $(SPEF)),\
+	--netlist $(or $(NETLIST),$(FLOW_BUILD)/6_final.v) --spef $(or $(SPEF),$(FLOW_BUILD)/6_final.spef))
+# Netlist of the main run: given, written from the database, or the final one
+POWER_NETLIST = $(or $(NETLIST),$(if $(ODB),$(POWER_OUT)/netlist.v,$(FLOW_BUILD)/6_final.v))
+
+.PHONY: workload-power workload-power-mutant
+
+workload-power:
+	$(PYTHON) scripts/workload_power.py $(POWER_ARGS) --out $(POWER_OUT)
+
+# name, extra arguments, failure line the run must print; exit status 1 is a
+# missed bar, 2 a run that could not be made
+POWER_MUTANT = { $(PYTHON) scripts/workload_power.py $(POWER_ARGS) $(2) --out $(POWER_MUTANT_OUT)/$(1) \
+		> $(POWER_MUTANT_OUT)/$(1).log 2>&1; status=$$?; \
+	  [ $$status -eq 1 ] || { echo "$(1) mutant: exit status $$status, not a missed bar"; exit 1; }; } && \
+	grep -E "$(3)" $(POWER_MUTANT_OUT)/$(1).log
+
+# Full load run in place of idle, on the bench already built for the main run;
+# then a netlist copy with one line macro's enable tied high
+workload-power-mutant:
+	@mkdir -p $(POWER_MUTANT_OUT)
+	$(call POWER_MUTANT,idle_full,--netlist $(POWER_NETLIST) --test idle=full_load --bench-dir $(POWER_OUT)/bench,^FAIL power_ratio_idle)
+	$(PYTHON) scripts/power_hold_enable.py $(POWER_NETLIST) $(POWER_MUTANT_OUT)/held_enable.v
+	$(call POWER_MUTANT,held_enable,--netlist $(POWER_MUTANT_OUT)/held_enable.v,^FAIL duty_line_max_pct)
+	grep "^FAIL duty_idle_enabled_cycles" $(POWER_MUTANT_OUT)/held_enable.log

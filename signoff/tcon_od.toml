@@ -54,6 +54,31 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after global placement"
 
+# Asynchronous FIFOs between pix_clk and mem_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_read.u_read_fifo.read_binary[5]_reg", "u_read.u_read_fifo.read_flag_reg",
+  "u_read.u_read_fifo.read_gray[*]_reg", "u_read.u_read_fifo.write_binary[5]_reg",
+  "u_read.u_read_fifo.write_flag_reg", "u_read.u_read_fifo.write_gray[*]_reg",
+  "u_read.u_request_fifo.read_binary[2]_reg", "u_read.u_request_fifo.read_flag_reg",
+  "u_read.u_request_fifo.read_gray[*]_reg", "u_read.u_request_fifo.write_binary[2]_reg",
+  "u_read.u_request_fifo.write_flag_reg", "u_read.u_request_fifo.write_gray[*]_reg",
+  "u_write.u_outcome_fifo.read_binary[2]_reg", "u_write.u_outcome_fifo.read_flag_reg",
+  "u_write.u_outcome_fifo.read_gray[*]_reg", "u_write.u_outcome_fifo.write_binary[2]_reg",
+  "u_write.u_outcome_fifo.write_flag_reg", "u_write.u_outcome_fifo.write_gray[*]_reg",
+  "u_write.u_write_fifo.read_binary[5]_reg", "u_write.u_write_fifo.read_flag_reg",
+  "u_write.u_write_fifo.read_gray[*]_reg", "u_write.u_write_fifo.write_binary[5]_reg",
+  "u_write.u_write_fifo.write_flag_reg", "u_write.u_write_fifo.write_gray[*]_reg"]
+reason = "Gray pointers and link flags of the four FIFOs, each through a two-stage bit_sync; synthesis merged each pointer's top Gray bit with the binary count's"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_write.u_write_fifo.storage[*][*]_reg", "u_write.u_outcome_fifo.storage[*]_reg",
+  "u_read.u_request_fifo.storage[*][*]_reg", "u_read.u_read_fifo.storage[*][*]_reg"]
+to = ["u_write.u_write_fifo.rd_data[*]_reg", "u_write.u_outcome_fifo.rd_data_reg",
+  "u_read.u_request_fifo.rd_data[*]_reg", "u_read.u_read_fifo.rd_data[*]_reg"]
+reason = "FIFO words, read only once the write pointer that covers them has come through its synchronizer"
+
 # Reset synchronizers
 [[crossing]]
 scheme = "reset"

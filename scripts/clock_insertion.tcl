@@ -112,8 +112,11 @@ proc collect {pins role} {
         lappend clocks $clock
       }
       set early_key [list $scene $clock early]
-      set early [expr {[dict exists $arrivals $early_key] ? [dict get $arrivals $early_key] : [dict get $arrivals $key]}]
-      lappend sinks($role,$scene,$clock) [list [dict get $arrivals $key] $early $kind $name $pin]
+      if {![dict exists $arrivals $early_key]} {
+        lappend failures "$role $name has no early $clock arrival at the $scene corner"
+        continue
+      }
+      lappend sinks($role,$scene,$clock) [list [dict get $arrivals $key] [dict get $arrivals $early_key] $kind $name $pin]
       incr found
     }
     if {$found != [llength $scenes]} {

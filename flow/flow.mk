@@ -86,6 +86,8 @@ $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/stamps/final.
 
 # The GDS from the routed DEF, with the kit's cell and SRAM layouts. The
 # layer table's LEF paths count from the DEF's folder, so it is written there.
+# The SRAM LEFs also define the bit-cell kit's edge and tap cells, which the
+# design never places and whose layouts the kit's SRAM GDS does not hold.
 KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 FLOW_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 FLOW_GDS_IN = $(FLOW_PLATFORM)/gds/sg13g2_stdcell.gds \
@@ -99,7 +101,8 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_PLATFORM)/sg13g2.lyt \
 	  --output $(FLOW_BUILD)/klayout.lyt --lef-files $(FLOW_LEF_IN) --reference-dir $(FLOW_BUILD) \
 	  --map-files $(FLOW_PLATFORM)/sg13g2.map
-	$(FLOW_RUN) klayout -zz -rd design_name=tcon_od -rd in_def=$(FLOW_BUILD)/6_final.def \
+	export GDS_ALLOW_EMPTY='RM_IHPSG13_1P_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)'; \
+	  $(FLOW_RUN) klayout -zz -rd design_name=tcon_od -rd in_def=$(FLOW_BUILD)/6_final.def \
 	  -rd in_files="$(FLOW_GDS_IN)" -rd seal_file="" -rd out_file=$@ \
 	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/gds.log 2>&1
 

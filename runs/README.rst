@@ -2,8 +2,9 @@ Runs
 ====
 
 One row for each run that decided something. WNS, TNS and hold are at the
-slow corner with the func SDC, before any clock tree (ideal clocks), so hold
-is for reference only. Overflow is the global route's total of overflowing
+slow corner with the func SDC (hold at the fast corner where marked); before
+the clock tree they are with ideal clocks, so hold is for reference only
+there. Overflow is the global route's total of overflowing
 gcell edges. Area is cells and macros, with the utilization of the core.
 
 .. list-table::
@@ -81,3 +82,48 @@ gcell edges. Area is cells and macros, with the utilization of the core.
      - not run
      - 2.29 (56.5%)
      - ``place-2.rst``
+   * - function-2
+     - RTL bench, coverage, mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``function-2.rst``
+   * - place-3, trials A to C
+     - global placement, repair, global route
+     - -1.73 to -0.91 / flow view
+     -
+     -
+     - 7,914 / 8,672 / 3,883
+     - not run
+     - die 2,505 x 1,670
+     - ``place-3.rst``
+   * - place-3, wiring corridor
+     - global placement, repair, global route
+     - +0.056 / +0.205 (func view -0.799 / +0.206)
+     - func view -0.80
+     - -0.48
+     - 1,212
+     - not run
+     - 2.29 (56%)
+     - ``place-3.rst``
+   * - cts-1, trunk and balanced tree
+     - clock trees, repair, hold repair
+     - func view -1.23 / -0.15
+     - func view -47.4
+     - +0.05 (fast)
+     -
+     - not run
+     - 2.53 (63%)
+     - ``cts-1.rst``
+   * - place-4, frozen outline
+     - global placement, repair, global route
+     - -0.158 / +0.051
+     - -8.49
+     - -0.552
+     - 2,198
+     - not run
+     - 2.29 (55%), die 2,544 x 1,696
+     - ``place-4.rst``

@@ -32,7 +32,7 @@ that shows the fix. Where a covering run has not been made yet, the row says so.
      - Bypass and output register on their own root gate; the table gate
        closes when the frame is not overdriven.
      - ``partial_load`` run, every pixel checked; power ratio on the routed
-       netlist (not run yet).
+       netlist with extracted parasitics (``make workload-power``, runs/).
    * - DR-3
      - Reads for line 0 of the next frame start in blanking, before the new
        configuration is active, so a base, size or coefficient change in
@@ -77,7 +77,7 @@ that shows the fix. Where a covering run has not been made yet, the row says so.
      - Every gate's test pin on ``scan_en``; reset synchronizers pass the port
        through in ``test_mode``.
      - Floorplan and scan check in CI (tied test pin); scan shift simulation
-       (not run yet).
+       through all eight chains of the routed netlist (``make scan-shift``).
    * - DR-8
      - After ``pix_rst_n`` released mid-line, the rest of the line was taken
        as a packet, or the next blanking's packets were rejected.
@@ -105,7 +105,9 @@ that shows the fix. Where a covering run has not been made yet, the row says so.
      - medium
      - Insertion budget: 1.2 ns scripted trunk, 1.4 ns gates and leaves,
        0.4 ns margin.
-     - Insertion and skew script over every ``pix_clk`` sink (not run yet).
+     - Insertion and skew script over every ``pix_clk`` sink
+       (``make clock-insertion``). Not met: the built tree gives 3.9 to
+       4.7 ns (runs/cts-1), listed in signoff/pending.
    * - DR-12
      - Each FIFO half was reset by either domain's reset, so a reset of one
        domain cleared flops that feed running logic in the other inside its

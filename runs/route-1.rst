@@ -41,4 +41,18 @@ Metal4 between the read-data nets of slots 0 and 1 and the macros' Metal4
 supply pins, where the router left the channel over the macro's edge. These
 are the places where the global route overflowed since place-3.
 
-@@TIMING@@
+The final stage's timing with the extracted parasitics, in the flow view
+(``scan_en`` and ``test_mode`` free, so the worst ``pix_clk`` paths are the
+reset synchronizer's test bypass):
+
+.. code-block:: text
+
+   slow  pix_clk  setup   -5.738 ns      fast  pix_clk  hold   -0.252 ns
+   slow  mem_clk  setup   -0.107 ns      fast  mem_clk  hold   -0.096 ns
+
+The sign-off's own timing, in both modes, is in signoff-1. The hand-off views
+(abstract LEF and Liberty at the slow and fast corners, each in a session of
+its own) were written from this database; the GDS is 95 MB.
+
+.. image:: route-1.png
+

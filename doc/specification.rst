@@ -1123,6 +1123,13 @@ frame, a write on even lines and a read on odd ones. The figures are for
      - 20.9%
      - 20.8%
 
+The workload power script measures the duty on the routed netlist (run
+route-1, ``full_load``, three measured frames): 19.17% for the line macros of
+slots 0 and 1 and 17.54% for the others, 20.79% for each even-line bank, and
+no enabled cycle in ``idle``. The frame-average read share is a little under
+the table's 16.6% because the window is clamped at the top and bottom of the
+frame (248 window reads a frame, not 256).
+
 Frame-store traffic
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1179,7 +1186,10 @@ about 4 mV for each net (0.3% of 1.2 V). This is an estimate from a uniform
 sheet; the densest region draws about twice the average.
 
 The limit is 1.6% (19.2 mV) at full-load power, which is 2% at 1.25 times
-that power. The macros draw about 1 mA (line) and 1.7 mA (even-line) each
+that power. The sign-off run on the routed layout (signoff-1), fed at the five
+points of each rail, gave 12.3 mV (1.03%) on VDD and 12.4 mV (1.04%) on VSS;
+the estimate above is low, mainly because the full-load power came out at
+about 90 mW rather than 57 mW, most of the difference in the clock tree. The macros draw about 1 mA (line) and 1.7 mA (even-line) each
 through their Metal5 straps, which adds well under 0.1 mV. The sign-off drop
 check on the routed layout, at the power of the bench workload, decides.
 

@@ -127,3 +127,21 @@ gcell edges. Area is cells and macros, with the utilization of the core.
      - not run
      - 2.29 (55%), die 2,544 x 1,696
      - ``place-4.rst``
+   * - route-1
+     - global and detailed route, final stage, GDS
+     - flow view -5.74 / -0.11 (extracted)
+     - flow view -19,960
+     - -0.25 / -0.10 (fast)
+     - 2,258
+     - 496 (router)
+     - 2.53 (63%)
+     - ``route-1.rst``
+   * - signoff-1
+     - whole sign-off, both modes, three corners
+     - func -6.84 / see record
+     - func -142
+     - func -0.42, shift -2.10
+     -
+     - 502 (router rules), DRC not finished
+     - 2.53 (63%)
+     - ``signoff-1.rst``

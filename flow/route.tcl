@@ -53,5 +53,8 @@ filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
 write_db $build/5_global.odb
 
-detailed_route -output_drc $build/route_drc.rpt -verbose 1
+# The violations at the channel mouths stop falling after about ten rounds
+# (505 from round 10 to round 13 in route-1), so the route ends after 15 and
+# leaves the rest to the sign-off's count.
+detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 15 -verbose 1
 write_db $build/5_route.odb

@@ -48,9 +48,9 @@ points for the frozen outline.
    N/A   rebuilt      no [[rebuilt]] view is listed
    ...   gatesim      all 72 runs print BENCH PASS (9 runs x 4 starts, synthesized
                         and final netlist); the check's verdict had not printed
-   ...   drc          the kit's deck with its extra rules, in tiles: one of six
-                        extra decks finished (0 errors), the others still running
-                        after 25 minutes when this record was written
+   ...   drc          the kit's deck with its extra rules, in six parts: five
+                        finished with 0 errors each, the sixth still running
+                        after 50 minutes when this record was written
 
 
 Misses, and what causes them:

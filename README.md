@@ -39,7 +39,7 @@ Each figure names the run that made it; runs/ has the records.
 | global route overflow | none before detailed routing | 2,258 edges, at the pin channels' outer ends | route-1 |
 | router violations | none | 496 after 16 rounds (441 Metal4 shorts at the first channel's ends); sign-off's checker 502 and 66 shorts | route-1, signoff-1 |
 | antenna | no violation | 632 nets over the ratio | signoff-1 |
-| DRC | no marker | not finished in this pass: the kit's extra rules run for over an hour here; one extra deck done with 0 errors | signoff-1 |
+| DRC | no marker | not finished in this pass: five of the six parts of the kit's deck with its extra rules found 0 errors, the sixth was still running after 50 minutes | signoff-1 |
 | LVS | clean | 1 short (VDD, VSS and a line-buffer net, at the first channel's west end); pins and devices match | signoff-1 |
 | static IR drop, five feed points a rail | at most 1.6% at full-load power | 12.3 mV (1.03%) on VDD, 12.4 mV (1.04%) on VSS | signoff-1 |
 | full-load power | | 91.7 mW, of which 3.4 mW in the SRAMs (typical corner) | signoff-1 |

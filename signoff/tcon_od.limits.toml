@@ -81,3 +81,9 @@ min = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 6
+
+# Outline fixed at RTL freeze: 3:2, 52% utilization at the start of
+# global placement, 2,544 x 1,696 um
+[[goal]]
+figure = "die_area_um2"
+max = 4314624

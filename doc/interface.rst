@@ -143,6 +143,15 @@ a configuration packet. Runs are separated by at least one cycle with
 ``vin_valid`` low. The output is the input six cycles later, overdriven when
 the frame is; a packet word gives no output.
 
+Within a frame overdrive can only stop. The first active pair that finds no
+previous-frame pair waiting passes through, and so does every later pair up to
+the next ``vin_frame_start``. This is how a late fetch, a read error, a cut
+line or a drop of the read link ends overdrive, whichever timing the frame
+store gives. ``stat_overdrive`` falls at the edge that takes that pair from the
+input register and rises only at the edge after the one that samples a
+``vin_frame_start`` pair, so an active pair leaves overdriven exactly when
+``stat_overdrive`` was high five edges before it leaves.
+
 After ``pix_rst_n`` the first cycle is the one sampled at the third
 ``pix_clk`` edge after the port rises, the first edge after the reset
 synchronizer releases the domain. There the previous cycle is unknown, so a
@@ -314,8 +323,8 @@ Where requests meet
    * - ``vin_frame_start`` while the write link is down
      - the frame is not written and the next frame passes through
    * - active line cut short
-     - passed out unchanged; the rest of the frame passes through, the
-       reference being written fails and ``stat_write_overrun`` is set
+     - its pairs are sent out as usual; the rest of the frame passes through,
+       the reference being written fails and ``stat_write_overrun`` is set
    * - write response with ``BRESP`` not OKAY
      - the frame's reference fails; ``stat_axi_error`` is set when its
        outcome arrives

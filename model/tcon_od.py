@@ -32,10 +32,14 @@ FETCH_CROSSING_CYCLES = 64
 OVERFLOW_SAFE = 29
 OVERFLOW_SURE = 40
 
-# Check modes
+# Check modes. An EITHER pair is the model's pair or the pass-through pair, and
+# stat_overdrive tells which: a frame switches at most once, from table pairs to
+# pass-through pairs, and a pair leaves through the table exactly when
+# stat_overdrive was high FLAG_LEAD edges before it leaves.
 EXACT = 0
 EITHER = 1
 DONT_CARE = 2
+FLAG_LEAD = 5
 
 # Flag bits, stat_overdrive in bit 0 up to stat_write_overrun in bit 5
 FLAGS = ("overdrive", "late_fetch", "late_packet", "packet_error", "axi_error", "write_overrun")
@@ -55,9 +59,9 @@ class ScenarioError(Exception):
     """The stimulus leads to an outcome that the specification leaves to timing."""
 
 
-def expect_line(mode=EXACT, check=False, flags=0, mask=0, frame_start=False,
+def expect_line(mode=EXACT, check=False, flags=0, mask=0, table=False, frame_start=False,
                 line_start=False, valid=False, data=0):
-    return ((mode << 66) | (int(check) << 65) | (flags << 59) | (mask << 53)
+    return ((mode << 66) | (int(check) << 65) | (flags << 59) | (mask << 53) | (int(table) << 52)
             | (int(frame_start) << 51) | (int(line_start) << 50) | (int(valid) << 49) | data)
 
 
@@ -73,6 +77,8 @@ class AxiSettings:
     write_errors: list = field(default_factory=list)
     # (pix cycle, latency): the first read burst from that cycle gets an error after that many mem cycles
     read_errors_after: list = field(default_factory=list)
+    # (pix cycle, mem cycles): BVALID held low from that cycle while the responses due queue up
+    response_holds: list = field(default_factory=list)
     # (base, bytes) of every frame buffer, filled in from the model's run
     regions: list = field(default_factory=list)
 
@@ -87,6 +93,7 @@ class AxiSettings:
         text += [f"read_stall {cycle} {length}" for cycle, length in self.read_stalls]
         text += [f"read_error {number}" for number in self.read_errors]
         text += [f"read_error_after {cycle} {latency}" for cycle, latency in self.read_errors_after]
+        text += [f"response_hold {cycle} {length}" for cycle, length in self.response_holds]
         text += [f"write_error {number}" for number in self.write_errors]
         text += [f"region {base} {size}" for base, size in self.regions]
         return text + ["end"]
@@ -94,6 +101,11 @@ class AxiSettings:
 
 def mem_to_pix(mem_cycles):
     return math.ceil(mem_cycles * MEM_PERIOD_NS / PIX_PERIOD_NS)
+
+
+# After a response hold, the held outcomes reach their records within eight queued responses,
+# one mem_clk period and eight pix_clk periods
+HOLD_SETTLE_CYCLES = mem_to_pix(8 + 1) + 8
 
 
 @dataclass
@@ -227,6 +239,7 @@ class Model:
             stall_at.setdefault(cycle, []).append(("read", length))
         for cycle, latency in axi.read_errors_after:
             stall_at.setdefault(cycle, []).append(("read_error", latency))
+        self.response_holds = [(cycle, cycle + mem_to_pix(length)) for cycle, length in axi.response_holds]
 
         in_reset = True
         mem_low = False
@@ -399,9 +412,11 @@ class Model:
         frame = run["frame"]
         mode = EXACT
         output = data
+        table = False
         if run["active"] and index < frame.pairs:
             if run["previous"] is not None and frame.computing:
                 output = overdrive_pair(frame.lookup, data, run["previous"][index])
+                table = True
                 self.computed[t] = 1
                 if frame.either_from is not None and t >= frame.either_from:
                     mode = EITHER
@@ -409,7 +424,7 @@ class Model:
                 run["words"].append(data)
             if run["y"] == frame.height - 1 and index == frame.pairs - 1:
                 self.boundary(frame, t)
-        self.expect[t + LATENCY] = expect_line(mode=mode, frame_start=bool(line & FRAME_START),
+        self.expect[t + LATENCY] = expect_line(mode=mode, table=table, frame_start=bool(line & FRAME_START),
                                                line_start=index == 0, valid=True, data=output)
 
     def end_run(self, run, last):
@@ -462,6 +477,18 @@ class Model:
             return True
         if record.state != "writing" or record.end is None:
             return False
+        for start, end in self.response_holds:
+            if record.end + self.write_settle <= start or record.end >= end:
+                continue
+            if not start <= record.end <= end - self.write_settle:
+                raise ScenarioError(f"response hold from cycle {start} overlaps the last responses "
+                                    f"of the frame ending at cycle {record.end}")
+            if t < end:
+                return False
+            if t - end < HOLD_SETTLE_CYCLES:
+                raise ScenarioError(f"frame start at cycle {t} comes before the held responses settle")
+            record.state = "written"
+            return True
         if t - record.end < self.write_settle:
             raise ScenarioError(f"frame start at cycle {t} comes before the reference settles")
         record.state = "written"

@@ -145,3 +145,12 @@ gcell edges. Area is cells and macros, with the utilization of the core.
      - 502 (router rules), DRC not finished
      - 2.53 (63%)
      - ``signoff-1.rst``
+   * - function-3
+     - RTL bench, coverage, mutants; overdrive rule over the frame
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``function-3.rst``

@@ -59,6 +59,10 @@ module axi_frame_store (
   int read_stall_length[MAX_STALLS];
   bit read_stall_started[MAX_STALLS];
   int read_stall_count = 0;
+  int response_hold_cycle[MAX_STALLS];
+  int response_hold_length[MAX_STALLS];
+  bit response_hold_started[MAX_STALLS];
+  int response_hold_count = 0;
   bit read_error_burst[int];
   bit write_error_burst[int];
 
@@ -99,6 +103,7 @@ module axi_frame_store (
   int read_burst_number = 0;
   int write_stall_end = 0;
   int read_stall_end = 0;
+  int response_hold_end = 0;
   longint unsigned written_beats = 0;
   longint unsigned read_beats = 0;
 
@@ -187,6 +192,16 @@ module axi_frame_store (
                 report("more read stalls than the memory holds");
               end
             end
+            "response_hold": begin
+              count = $fscanf(fd, "%d %d", first, second) - 1;
+              if (response_hold_count < MAX_STALLS) begin
+                response_hold_cycle[response_hold_count] = first;
+                response_hold_length[response_hold_count] = second;
+                response_hold_count++;
+              end else begin
+                report("more response holds than the memory holds");
+              end
+            end
             "read_error": begin
               count = $fscanf(fd, "%d", first);
               read_error_burst[first] = 1'b1;
@@ -231,9 +246,9 @@ module axi_frame_store (
     end
     random_state = {32'(seed), ~32'(seed)};
     read_error_after.sort();
-    $display("frame store: seed %0d, read latency %0d..%0d, write latency %0d..%0d, ready stalls %0d%%, %0d write stalls, %0d read stalls, %0d read errors, %0d write errors, %0d regions",
+    $display("frame store: seed %0d, read latency %0d..%0d, write latency %0d..%0d, ready stalls %0d%%, %0d write stalls, %0d read stalls, %0d response holds, %0d read errors, %0d write errors, %0d regions",
              seed, read_latency_min, read_latency_max, write_latency_min, write_latency_max, ready_stall_pct,
-             write_stall_count, read_stall_count, read_error_burst.num() + read_error_after.size(),
+             write_stall_count, read_stall_count, response_hold_count, read_error_burst.num() + read_error_after.size(),
              write_error_burst.num(), region_count);
   end
 
@@ -366,6 +381,7 @@ module axi_frame_store (
   always @(posedge clk or negedge rst_n) begin
     bit write_stalled;
     bit read_stalled;
+    bit response_held;
     bit b_busy;
     bit r_busy;
 
@@ -420,8 +436,19 @@ module axi_frame_store (
           $display("frame store: read stall of %0d cycles from %0.3f ns", read_stall_length[i], $realtime);
         end
       end
+      // A response hold keeps BVALID low while the responses due queue up behind it
+      for (int i = 0; i < response_hold_count; i++) begin
+        if (!response_hold_started[i] && pix_cycle >= response_hold_cycle[i]) begin
+          response_hold_started[i] = 1'b1;
+          if (mem_cycle + response_hold_length[i] > response_hold_end) begin
+            response_hold_end = mem_cycle + response_hold_length[i];
+          end
+          $display("frame store: write responses held for %0d cycles from %0.3f ns", response_hold_length[i], $realtime);
+        end
+      end
       write_stalled = mem_cycle < write_stall_end;
       read_stalled = mem_cycle < read_stall_end;
+      response_held = mem_cycle < response_hold_end;
 
       // Write address and data
       if (awvalid && awready) begin
@@ -465,7 +492,7 @@ module axi_frame_store (
       // Write response
       b_busy = bvalid && !bready;
       if (!b_busy) begin
-        if (b_due.size() > 0 && b_due[0] <= mem_cycle) begin
+        if (b_due.size() > 0 && b_due[0] <= mem_cycle && !response_held) begin
           bvalid <= 1'b1;
           bresp <= b_response[0];
           void'(b_due.pop_front());

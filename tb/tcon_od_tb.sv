@@ -7,6 +7,7 @@ module tcon_od_tb;
   localparam int MAX_CYCLES = 1 << 19;
   localparam int WATCHDOG_CYCLES = 2000;
   localparam int LATENCY = 6;
+  localparam int FLAG_LEAD = 5;
   localparam int SHOWN_MISMATCHES = 10;
   localparam int DRAIN_CYCLES = 16;
   localparam realtime MEM_HALF_PERIOD = 3.012ns;
@@ -217,7 +218,14 @@ module tcon_od_tb;
   int window_input_pairs = 0;
   int window_output_pairs = 0;
   int latency_max = 0;
+  int either_table = 0;
+  int either_bypass = 0;
+  int rule_errors = 0;
   bit finished = 1'b0;
+
+  // stat_overdrive after each edge, and the edges that sampled a frame start pair of a video line
+  bit overdrive_seen[MAX_CYCLES];
+  bit frame_start_taken[MAX_CYCLES];
 
   // Sampling cycle and window flag of each input pair in flight
   int in_flight_cycle[$];
@@ -269,24 +277,33 @@ module tcon_od_tb;
     logic [5:0] flags;
     logic [47:0] bypass;
     bit control_ok;
+    bit table_lead;
 
     line = expected[t];
     flags = {stat_write_overrun, stat_axi_error, stat_packet_error, stat_late_packet, stat_late_fetch, stat_overdrive};
     bypass = (t >= LATENCY) ? stimulus[t - LATENCY][47:0] : 48'd0;
     control_ok = {vout_frame_start, vout_line_start, vout_valid} === line[51:49];
+    table_lead = (t >= FLAG_LEAD) ? overdrive_seen[t - FLAG_LEAD] : 1'b0;
     case (line[67:66])
       2'd0: begin
         compared++;
         if (!control_ok || vout_data !== line[47:0]) begin
           show_mismatch(t, "exact", line, flags);
+        end else if (line[52] && !table_lead) begin
+          show_mismatch(t, "table pair without stat_overdrive five edges before", line, flags);
         end
       end
 
-      // Either the model's pair or the pass-through pair
+      // The frame's switch from table to pass-through pairs shows on stat_overdrive five edges earlier
       2'd1: begin
         compared++;
-        if (!control_ok || (vout_data !== line[47:0] && !(vout_valid && vout_data === bypass))) begin
-          show_mismatch(t, "either", line, flags);
+        if (table_lead) begin
+          either_table++;
+        end else begin
+          either_bypass++;
+        end
+        if (!control_ok || vout_data !== (table_lead ? line[47:0] : bypass)) begin
+          show_mismatch(t, table_lead ? "either, table pair" : "either, pass-through pair", line, flags);
         end
       end
       default: begin
@@ -296,6 +313,19 @@ module tcon_od_tb;
       flag_checks++;
       if (((flags ^ line[64:59]) & ~line[58:53]) != 6'd0 || $isunknown(flags)) begin
         show_mismatch(t, "flags", line, flags);
+      end
+    end
+  endtask
+
+  // Within a frame overdrive can only stop: stat_overdrive rises only at the edge after a frame start pair
+  task automatic check_overdrive_flag(input int t);
+    overdrive_seen[t] = (stat_overdrive === 1'b1);
+    if ($isunknown(stat_overdrive) ||
+        (t > 0 && overdrive_seen[t] && !overdrive_seen[t - 1] && !frame_start_taken[t - 1])) begin
+      rule_errors++;
+      if (rule_errors <= SHOWN_MISMATCHES) begin
+        $display("rule cycle %0d (%0.3f ns): stat_overdrive %b after %b, with no frame start sampled at the edge before",
+                 t, $realtime, stat_overdrive, overdrive_seen[t > 0 ? t - 1 : 0]);
       end
     end
   endtask
@@ -384,7 +414,8 @@ module tcon_od_tb;
     end
     for (int i = 0; i < cycles; i++) begin
       if (stimulus[i][53:52] != 2'd0 || stimulus[i][48] || $isunknown(stimulus[i]) ||
-          expected[i][67:66] == 2'd3 || expected[i][52] || expected[i][48] || $isunknown(expected[i])) begin
+          expected[i][67:66] == 2'd3 || (expected[i][67:66] == 2'd1 && !expected[i][52]) ||
+          expected[i][48] || $isunknown(expected[i])) begin
         if (format_errors == 0) begin
           $display("format error in line %0d: stim %015h expect %017h", i, stimulus[i], expected[i]);
         end
@@ -429,8 +460,10 @@ module tcon_od_tb;
         video_run = 1'b0;
       end
       input_pair = in_run && video_run;
+      frame_start_taken[t] = input_pair && vin_frame_start;
 
       @(negedge pix_clk);
+      check_overdrive_flag(t);
       compare(t);
       track_pairs(t, input_pair, in_window);
       if (t + 1 < cycles) begin
@@ -461,15 +494,17 @@ module tcon_od_tb;
       $display("FIGURE latency_cycles %0d", latency_max);
     end
     checker_errors = u_checker.errors + u_memory.errors;
-    $display("bench: %0d cycles compared, %0d flag checks, %0d mismatches, %0d format errors, %0d AXI errors",
-             compared, flag_checks, mismatches, format_errors, checker_errors);
+    $display("bench: %0d cycles compared, %0d flag checks, %0d mismatches, %0d overdrive rule errors, %0d format errors, %0d AXI errors",
+             compared, flag_checks, mismatches, rule_errors, format_errors, checker_errors);
+    $display("bench: %0d pairs open to timing, %0d left through the table and %0d passed through",
+             either_table + either_bypass, either_table, either_bypass);
     $display("bench: frame store took %0d write beats and gave %0d read beats (%0d and %0d bursts)",
              u_memory.written_beats, u_memory.read_beats, u_checker.write_bursts, u_checker.read_bursts);
-    if (mismatches == 0 && format_errors == 0 && checker_errors == 0) begin
+    if (mismatches == 0 && rule_errors == 0 && format_errors == 0 && checker_errors == 0) begin
       finish_run("BENCH PASS");
     end else begin
-      finish_run($sformatf("BENCH FAIL (%0d mismatches, %0d format errors, %0d AXI errors)",
-                           mismatches, format_errors, checker_errors));
+      finish_run($sformatf("BENCH FAIL (%0d mismatches, %0d overdrive rule errors, %0d format errors, %0d AXI errors)",
+                           mismatches, rule_errors, format_errors, checker_errors));
     end
   end
 

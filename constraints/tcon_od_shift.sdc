@@ -13,6 +13,11 @@ set_clock_uncertainty -hold 0.05 [get_clocks {pix_clk mem_clk}]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The tester holds both resets inactive while it shifts. With test_mode high
+# each port reaches every flop of its domain directly, and a release timed
+# against the 40 ns shift clock is not a case that the tester makes.
+set_case_analysis 1 [get_ports {pix_rst_n mem_rst_n}]
+
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
@@ -42,12 +47,6 @@ set_input_delay {*}$mem_outside -min 0 [get_ports {scan_in[6] scan_in[7]}]
 set_output_delay {*}$mem_outside -max $budget [get_ports {scan_out[6] scan_out[7]}]
 set_output_delay {*}$mem_outside -min 0 [get_ports {scan_out[6] scan_out[7]}]
 
-# Resets, held inactive by the tester
-set_input_delay {*}$pix_outside -max $budget [get_ports pix_rst_n]
-set_input_delay {*}$pix_outside -min 0 [get_ports pix_rst_n]
-set_input_delay {*}$mem_outside -max $budget [get_ports mem_rst_n]
-set_input_delay {*}$mem_outside -min 0 [get_ports mem_rst_n]
-
 # Functional ports of the pix domain
 set pix_inputs [get_ports {vin_*}]
 set pix_outputs [get_ports {vout_* stat_*}]
@@ -63,3 +62,29 @@ set_input_delay {*}$mem_outside -max $budget $axi_inputs
 set_input_delay {*}$mem_outside -min 0 $axi_inputs
 set_output_delay {*}$mem_outside -max $budget $axi_outputs
 set_output_delay {*}$mem_outside -min 0 $axi_outputs
+
+# Crossings between pix_clk and mem_clk. With scan_en high every flop loads
+# its chain input and every chain stays inside one domain, so the paths into
+# a synchronizer's first stage and out of FIFO storage carry no data in
+# shift. They keep the functional bound of one mem period and have no hold
+# check.
+proc fifo_storage {clock} {
+  set cells {}
+  foreach cell [all_registers -clock $clock -cells] {
+    if {[string match *.storage* [get_full_name $cell]]} {
+      lappend cells $cell
+    }
+  }
+  return $cells
+}
+set sync_inputs [get_pins -hierarchical *.stage_1_reg/D]
+set pix_storage [fifo_storage pix_clk]
+set mem_storage [fifo_storage mem_clk]
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks pix_clk] -to $sync_inputs
+set_max_delay 6.0 -ignore_clock_latency -from [get_clocks mem_clk] -to $sync_inputs
+set_max_delay 6.0 -ignore_clock_latency -from $pix_storage -to [get_clocks mem_clk]
+set_max_delay 6.0 -ignore_clock_latency -from $mem_storage -to [get_clocks pix_clk]
+set_false_path -hold -from [get_clocks pix_clk] -to $sync_inputs
+set_false_path -hold -from [get_clocks mem_clk] -to $sync_inputs
+set_false_path -hold -from $pix_storage -to [get_clocks mem_clk]
+set_false_path -hold -from $mem_storage -to [get_clocks pix_clk]

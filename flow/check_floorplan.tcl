@@ -185,6 +185,31 @@ if {"floorplan" in $groups} {
   }
   verdict "pin sides" [expr {![llength $misplaced]}] "[llength [$block getBTerms]] ports [lrange $misplaced 0 2]"
 
+  # Nothing routes over a macro, so no macro may stand between a pin and the
+  # rows inside the edge
+  set halo [ord::microns_to_dbu $macro_halo]
+  set blocked {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    foreach macro $macros {
+      set macro_box [$macro getBBox]
+      set across_x [expr {[$box xCenter] > [$macro_box xMin] - $halo && [$box xCenter] < [$macro_box xMax] + $halo}]
+      set across_y [expr {[$box yCenter] > [$macro_box yMin] - $halo && [$box yCenter] < [$macro_box yMax] + $halo}]
+      set near_south [expr {[$macro_box yMin] - [$core yMin] < $halo}]
+      set near_north [expr {[$core yMax] - [$macro_box yMax] < $halo}]
+      set near_west [expr {[$macro_box xMin] - [$core xMin] < $halo}]
+      set near_east [expr {[$core xMax] - [$macro_box xMax] < $halo}]
+      if {($across_x && (([$box yMin] <= [$die yMin] && $near_south) || ([$box yMax] >= [$die yMax] && $near_north))) ||
+          ($across_y && (([$box xMin] <= [$die xMin] && $near_west) || ([$box xMax] >= [$die xMax] && $near_east)))} {
+        lappend blocked "[$bterm getName] behind [$macro getName]"
+      }
+    }
+  }
+  verdict "pins clear of macros" [expr {![llength $blocked]}] "[llength $blocked] pins behind a macro [lrange $blocked 0 1]"
+
   # Signals on Metal1 to Metal5 and supply pins on TopMetal1
   set tech [ord::get_db_tech]
   set top_signal [[$tech findLayer Metal5] getRoutingLevel]

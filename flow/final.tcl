@@ -1,6 +1,6 @@
 # Final database: antenna check, netlist, extracted parasitics and timing
 source flow/setup.tcl
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 set ::clock_tree_built 1
 read_sdc $sdc
 source $platform/setRC.tcl

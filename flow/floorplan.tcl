@@ -167,33 +167,43 @@ foreach {west east} $line_macros {
 set array_bottom $y
 set array_top $core_top
 
-# Even-line macros side by side along the south edge, both facing north into
-# the encoder above them
+# Even-line macros along the south edge, both facing north into the encoder
+# above them: one at the west corner and one under the east end of the array.
+# Nothing routes north over a macro, so the south pins sit in the gap
+# between them.
 set master [[ord::get_db] findMaster $even_macro]
 set even_width [ord::dbu_to_microns [$master getWidth]]
 set even_height [ord::dbu_to_microns [$master getHeight]]
-set x $core_left
-foreach name $even_macros {
-  place_macro -macro_name $name -location [list $x $core_bottom] -orientation MX -exact
-  set even_right [expr {$x + $even_width}]
-  set x [snap_x [expr {$even_right + 2 * $halo}]]
-}
+lassign $even_macros even_west even_east
+place_macro -macro_name $even_west -location [list $core_left $core_bottom] -orientation MX -exact
+set even_east_left [snap_x [expr {$array_right - $even_width}]]
+place_macro -macro_name $even_east -location [list $even_east_left $core_bottom] -orientation MX -exact
+set even_right [expr {$even_east_left + $even_width}]
 set even_top [expr {$core_bottom + $even_height}]
+
+# South pins in the gap, within 190 um of the middle of the edge
+set middle [expr {$die_width / 2}]
+set south_left [expr {max($core_left + $even_width + $halo, $middle - 190)}]
+set south_right [expr {min($even_east_left - $halo, $middle + 190)}]
+if {$south_right - $south_left < 150} {
+  utl::error FLW 3 "The south pins need 150 um between the even-line macros near the middle, not [expr {$south_right - $south_left}] um."
+}
 
 foreach name [concat $line_macros $even_macros] {
   [$block findInst $name] setPlacementStatus FIRM
 }
-if {$array_bottom - $halo < $even_top + $halo || $even_right + $halo > $array_right} {
+if {$array_bottom - $halo < $even_top + $halo || $even_right > $array_right} {
   utl::error FLW 2 "The macros do not fit the outline: even-line row ends at x = $even_right um."
 }
 
 # No rows within a halo of the macros
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# The pin channels and the corridor carry only wires, so they get no rows.
-# The pins' nets leave the channels sideways on Metal3 and Metal5 and turn
-# south in the corridor. Placement blockages would do the same, but global
-# placement counts their area against every region.
+# The pin channels and the corridor carry the macro buses, but their capture
+# registers, address drivers and repeaters belong beside the pins. Keeping
+# one row in every FLOW_BAND_ROWS there holds the cells to a low density and
+# leaves the rest of the space to the wires. Cut rows bind global placement,
+# legalization and every repair alike.
 proc cut_box {x0 y0 x1 y1} {
   set block [ord::get_db_block]
   lassign [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}] x0 y0 x1 y1
@@ -221,12 +231,26 @@ proc cut_box {x0 y0 x1 y1} {
     }
   }
 }
+
+proc thin_rows {x0 y0 x1 y1} {
+  global core_bottom row_height
+  set keep $::env(FLOW_BAND_ROWS)
+  set first [expr {int(ceil(($y0 - $core_bottom) / $row_height - 1e-6))}]
+  set last [expr {int(floor(($y1 - $core_bottom) / $row_height + 1e-6)) - 1}]
+  for {set index $first} {$index <= $last} {incr index} {
+    if {$index % $keep} {
+      set bottom [expr {$core_bottom + $index * $row_height}]
+      cut_box $x0 [expr {$bottom + 0.1}] $x1 [expr {$bottom + $row_height - 0.1}]
+    }
+  }
+}
+
 foreach span $channels {
   lassign $span bottom top
-  cut_box $array_left $bottom [expr {$array_left + $macro_width}] $top
-  cut_box [expr {$array_right - $macro_width}] $bottom $array_right $top
+  thin_rows $array_left $bottom [expr {$array_left + $macro_width}] $top
+  thin_rows [expr {$array_right - $macro_width}] $bottom $array_right $top
 }
-cut_box [expr {$array_left + $macro_width}] $array_bottom [expr {$array_right - $macro_width}] $array_top
+thin_rows [expr {$array_left + $macro_width}] $array_bottom [expr {$array_right - $macro_width}] $array_top
 
 # Pins
 proc port_names {args} {
@@ -238,7 +262,6 @@ proc port_names {args} {
 }
 set axi_right [expr {$array_left - $halo}]
 set clock_x [snap_x [expr {($margin + $axi_right) / 2}]]
-set middle [expr {$die_width / 2}]
 
 # mem_clk and mem_rst_n sit amid the AXI pins, the write channels to their west and the read channels to their east
 place_pin -pin_name mem_clk -layer Metal2 -location [list $clock_x $die_height] -pin_size {0.2 2} -force_to_die_boundary
@@ -248,7 +271,7 @@ set_io_pin_constraint -pin_names [port_names axi_ar* axi_r*] -region top:[expr {
 set_io_pin_constraint -pin_names [port_names vin_*] -region left:[expr {$even_top + $halo}]-[expr {$die_height * 0.6}]
 set_io_pin_constraint -pin_names [port_names vout_* stat_*] -region right:*
 set_io_pin_constraint -pin_names [port_names pix_clk pix_rst_n scan_* test_mode] \
-  -region bottom:[expr {$middle - 150}]-[expr {$middle + 150}]
+  -region bottom:$south_left-$south_right
 place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 2 -min_distance_in_tracks
 
 # Region guides. Global placement keeps each unit's cells inside its box and

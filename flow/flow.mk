@@ -10,18 +10,21 @@ OPENROAD ?= openroad -no_init -no_splash -exit
 # with scan flops and macros; fixed at RTL freeze
 FLOW_DIE ?= 2544 1696
 
+# One row in every FLOW_BAND_ROWS is kept in the pin channels and the corridor
+FLOW_BAND_ROWS ?= 3
+
 # Share of the violating endpoints that timing repair at placement works on
 FLOW_TNS_PERCENT ?= 50
 
 FLOW_SDC ?= constraints/tcon_od_func.sdc
 FLOW_SHIFT_SDC ?= constraints/tcon_od_shift.sdc
 
-export FLOW_BUILD FLOW_THREADS FLOW_FILES FLOW_DIE FLOW_SDC FLOW_TNS_PERCENT TAPS
+export FLOW_BUILD FLOW_THREADS FLOW_FILES FLOW_DIE FLOW_SDC FLOW_TNS_PERCENT FLOW_BAND_ROWS TAPS
 
 FLOW_SETUP := flow/setup.tcl
 FLOW_RUN = mkdir -p $(FLOW_BUILD) && /usr/bin/time -f "$@ %e s %M kB" -a -o $(FLOW_BUILD)/times.txt
 
-.PHONY: flow synth floorplan scan pdn place cts route final gds flow-check flow-clean
+.PHONY: flow synth floorplan scan pdn place cts route eco final gds flow-check flow-clean
 
 # A stage that fails leaves no database behind
 .DELETE_ON_ERROR:
@@ -35,13 +38,14 @@ pdn: $(FLOW_BUILD)/2_pdn.odb
 place: $(FLOW_BUILD)/3_place.odb
 cts: $(FLOW_BUILD)/4_cts.odb
 route: $(FLOW_BUILD)/5_route.odb
+eco: $(FLOW_BUILD)/5_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds: $(FLOW_BUILD)/6_final.gds
 
 # A stage runs again when the content of its scripts, constraints or
 # settings changes, not their dates. Each stage's stamp holds their digests
 # and is rewritten only when one of them differs.
-STAGE_SETTINGS = $(FLOW_DIE) $(FLOW_TNS_PERCENT) $(TAPS)
+STAGE_SETTINGS = $(FLOW_DIE) $(FLOW_TNS_PERCENT) $(FLOW_BAND_ROWS) $(TAPS)
 STAGE_INPUTS_synth = design.json $(FLOW_FILES) flow/synth.tcl $(FLOW_SETUP)
 STAGE_INPUTS_floorplan = flow/floorplan.tcl $(FLOW_SETUP) $(FLOW_SDC)
 STAGE_INPUTS_scan = flow/scan.tcl $(FLOW_SETUP) $(FLOW_SDC)
@@ -49,6 +53,7 @@ STAGE_INPUTS_pdn = flow/pdn.tcl $(FLOW_SETUP)
 STAGE_INPUTS_place = flow/place.tcl flow/stitch.tcl $(FLOW_SETUP) $(FLOW_SDC)
 STAGE_INPUTS_cts = flow/cts.tcl $(FLOW_SETUP) $(FLOW_SDC)
 STAGE_INPUTS_route = flow/route.tcl $(FLOW_SETUP) $(FLOW_SDC)
+STAGE_INPUTS_eco = flow/eco.tcl $(FLOW_SETUP) $(FLOW_SDC)
 STAGE_INPUTS_final = flow/final.tcl $(FLOW_SETUP) $(FLOW_SDC)
 
 .PHONY: stage-inputs
@@ -80,7 +85,10 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/stamps/cts.sha
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/stamps/route.sha
 	$(FLOW_RUN) $(OPENROAD) -log $(FLOW_BUILD)/route.log flow/route.tcl
 
-$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/stamps/final.sha
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/stamps/eco.sha
+	$(FLOW_RUN) $(OPENROAD) -log $(FLOW_BUILD)/eco.log flow/eco.tcl
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/stamps/final.sha
 	$(FLOW_RUN) $(OPENROAD) -log $(FLOW_BUILD)/final.log flow/final.tcl
 	klayout -b -r flow/image.py -rd def_file=$(FLOW_BUILD)/6_final.def -rd png_file=$(FLOW_BUILD)/6_final.png
 

@@ -6,6 +6,57 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
+# The SRAMs' Metal4 supply pins run from their pin edge into the array, but
+# the global router counts only their obstructions and sends nets over the
+# pins at the channel ends (route-1's shorts). The pins become routing
+# obstructions, kept in the database for the routing stage.
+proc block_macro_supply_pins {layer_name bloat} {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  set bloat [ord::microns_to_dbu $bloat]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set orient [$inst getOrient]
+    set flip_x [expr {$orient in {MY R180}}]
+    set flip_y [expr {$orient in {MX R180}}]
+    foreach mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      foreach mpin [$mterm getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne $layer} {
+            continue
+          }
+          if {$flip_x} {
+            set x0 [expr {[$bbox xMax] - [$box xMax]}]
+            set x1 [expr {[$bbox xMax] - [$box xMin]}]
+          } else {
+            set x0 [expr {[$bbox xMin] + [$box xMin]}]
+            set x1 [expr {[$bbox xMin] + [$box xMax]}]
+          }
+          if {$flip_y} {
+            set y0 [expr {[$bbox yMax] - [$box yMax]}]
+            set y1 [expr {[$bbox yMax] - [$box yMin]}]
+          } else {
+            set y0 [expr {[$bbox yMin] + [$box yMin]}]
+            set y1 [expr {[$bbox yMin] + [$box yMax]}]
+          }
+          odb::dbObstruction_create $block $layer [expr {$x0 - $bloat}] [expr {$y0 - $bloat}] \
+            [expr {$x1 + $bloat}] [expr {$y1 + $bloat}]
+          incr count
+        }
+      }
+    }
+  }
+  return $count
+}
+block_macro_supply_pins Metal4 0.2
+
 # Global placement, timing-driven, inside the region guides
 global_placement -density 0.6 -timing_driven
 write_db $build/3_global.odb

@@ -23,16 +23,12 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-# The overflowing edges at the channel mouths are left to the detailed
-# router; more rounds of the global router did not remove them (route-1).
-# The report keeps their count.
 global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $build/route_congestion.rpt -verbose
 write_guides $build/route.guide
 
-# No antenna repair here: on this design each round re-routes the nets
-# with new diodes through the congested channel mouths, and the first round
-# had not ended after 12 minutes (route-1). The final stage reports what the
-# detailed route leaves.
+# Diodes on the nets that the global route leaves over the antenna ratio
+repair_antennas -iterations 3 -ratio_margin 10
+
 estimate_parasitics -global_routing
 
 # Timing at the global route
@@ -53,8 +49,6 @@ filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
 write_db $build/5_global.odb
 
-# The violations at the channel mouths stop falling after about ten rounds
-# (505 from round 10 to round 13 in route-1), so the route ends after 15 and
-# leaves the rest to the sign-off's count.
+# The last violations go to the ECO stage, which reroutes their nets
 detailed_route -output_drc $build/route_drc.rpt -droute_end_iter 15 -verbose 1
 write_db $build/5_route.odb

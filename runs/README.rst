@@ -154,3 +154,12 @@ gcell edges. Area is cells and macros, with the utilization of the core.
      -
      -
      - ``function-3.rst``
+   * - place-5, trials 5a to 5e
+     - global placement, repair, global route
+     - 5e: +0.002 / +0.098
+     - 5e: 0.00
+     -
+     - 5a: 3, 5b: 53, 5e: 32
+     - not run
+     - 5e: 2.28 (55%), die 2,544 x 1,696
+     - ``place-5.rst``

@@ -149,3 +149,132 @@ that shows the fix. Where a covering run has not been made yet, the row says so.
        line is padded to its end with ``WSTRB`` zero beats and fails the
        frame; writing restarts at the next frame start.
      - ``source_switch`` run.
+
+Floorplan and clock structure, second pass
+------------------------------------------
+
+Before the second floorplan and the new clock trees were built, their
+structure was reviewed against the requirements and the plan alone, by a
+reviewer who had no part in it. The figures in the failing cases are hand
+estimates from the kit's LEF and Liberty files, not runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-16
+     - The two even-line macros side by side covered the middle of the south
+       edge, so ``pix_clk``, ``pix_rst_n``, the scan ports and ``test_mode``
+       stood behind a macro, where nothing routes north; the detour adds
+       about 1.6 mm to the clock trunk.
+     - high
+     - The east macro moves under the east end of the array and the south
+       pins sit in the gap, within 190 um of the middle.
+     - Floorplan check ``pins clear of macros`` in CI, seen to fail on
+       place-4 (20 pins); place-5.
+   * - DR-17
+     - At a fifth of their row area, the pin channels cannot hold every
+       capture register, tie cell and hold buffer that belongs beside the
+       pins.
+     - high
+     - One row in three is kept in the channels and in the corridor; the
+       capture registers may use either, since the read data has two cycles.
+     - place-5: overflow 32, every region at most 48.8% at global
+       placement, all cells legal.
+   * - DR-18
+     - ``u_gate_video_in`` and ``u_gate_video`` take ``vin_valid`` into
+       their enables. A gate clocked near the root gets its clock about
+       2.3 ns before the mean register arrival that the port budget counts
+       from, so the enable misses setup by about 0.6 ns.
+     - high
+     - These two gates stay beside the input register and are clocked by a
+       branch that arrives about one level above the mean, not at the
+       centre.
+     - Sign-off func timing at slow, the ``u_gate_video`` gating check.
+       route-2 (stock tree) shows the miss: -1.54 ns after the tree.
+   * - DR-19
+     - With 5% OCV a balanced tree already shows about 0.27 ns of skew, and
+       a leaf gate adds about 0.3 ns to its sinks that ungated sinks of the
+       same branch skip.
+     - high
+     - The skew script states how derates and common-path credit count;
+       ungated groups get a stage matched to the leaf gate.
+     - ``make clock-insertion``, per branch, slow and fast.
+   * - DR-20
+     - The longest ``pix_clk`` path is about 2.9 mm, so insertion reaches
+       about 2.9 ns against the 3.0 ns cap.
+     - medium
+     - Root gates at the centre of the sinks' box, a straight trunk from the
+       south gap.
+     - ``make clock-insertion`` after the tree and after routing.
+   * - DR-21
+     - The SRAMs' input hold is 0.85 to 1.03 ns at the slow corner, so with
+       the macro clocks on a free branch every address and data input needs
+       a delay of about 1.3 ns beside the pins.
+     - medium
+     - Each macro's clock hangs on the same leaf cluster as its address and
+       data registers.
+     - Sign-off hold on the macro pins at both corners; hold buffer count.
+   * - DR-22
+     - Skew between branches of up to 0.6 ns exceeds a flop's clock-to-output
+       (0.38 ns), so direct transfers between branches need hold repair, and
+       delay-cell padding drifts by about 0.09 ns per ns between corners.
+     - medium
+     - Pad with buffers and wire like the long branches; units that exchange
+       much data share a branch.
+     - Sign-off hold at both corners; hold buffer count after the tree.
+   * - DR-23
+     - A leaf ``sg13g2_slgcp_1`` driving eight loads reaches the 150 ps clock
+       slew limit at the typical corner before wire is added.
+     - medium
+     - Leaf gates drive at most about 25 fF or a buffer beside them; a root
+       gate and its buffer abut.
+     - Sign-off clocks and electrical checks.
+   * - DR-24
+     - Signals cross the line array vertically only through the corridor and
+       its outer sides, since Metal1 to Metal4 are closed over a macro and
+       Metal5 runs horizontally.
+     - medium
+     - Channel and corridor rows carry the capture and driver cells; the
+       supply pins become routing obstructions.
+     - place-5 congestion map (Metal4 25%, overflow 32); detailed route.
+   * - DR-25
+     - A closed root gate stops the logic that computes its own enable, and
+       the wake-up term of each gate was not named.
+     - medium
+     - The clock gating table of the specification gives each root gate's
+       opening terms, all computed from signals that stay valid while the
+       gate is closed.
+     - ``idle``, ``partial_load`` and reset runs (DR-6), every pixel checked.
+   * - DR-26
+     - The encoder and its macros moved from the west edge of the plan to the
+       south edge, which the plan's floorplan section did not describe.
+     - medium
+     - The specification's floorplan section describes the south edge, with
+       each region's box and density; this review covers the change.
+     - CI floorplan check (pin sides, macro orientation, keep-outs).
+   * - DR-27
+     - The trunk end drives exactly the fanout limit of eight, so one more
+       root gate adds a level to every branch.
+     - low
+     - The trunk end splits into two buffers from the start.
+     - Sign-off electrical fanout on clock nets.
+   * - DR-28
+     - Chains stitched by place can end on a synchronizer's first stage, or
+       far from ``scan_out``, and hops between branches need hold repair in
+       shift.
+     - low
+     - No chain ends on a first stage (scan stage rule); shift hold repair in
+       the flow with ``scan_en`` free.
+     - ``make scan-shift``; sign-off crossings and shift hold.
+   * - DR-29
+     - The SRAM pins sit on 64 phases of the 0.48 um Metal2 pitch, so few are
+       on a track, and a crowded channel may leave a pin without access.
+     - low
+     - Channel rows at one in three leave room for off-track access.
+     - Detailed route with no pin-access error (route-2).

@@ -570,6 +570,14 @@ the write outcome FIFO (mem to pix, four entries of one bit) and the link
 flags of each FIFO. Each Gray pointer bit and each link flag has a
 synchronizer of its own, reset to 0.
 
+The shift mode keeps the same bound on these paths and no hold check. With
+``scan_en`` high every flop loads its chain input and no chain crosses a
+domain, so in shift a synchronizer's data input and the FIFO storage carry
+nothing that is captured. The reset ports are bounded by the same 6.0 ns from
+port to their synchronizers in the functional mode, and held inactive by
+case analysis in shift. ``test_mode`` is low in every functional view, since
+it only selects the reset bypass.
+
 Resets of one domain
 --------------------
 
@@ -893,14 +901,11 @@ report, a review or a failing test, named in its commit.
 
 Floorplan
 ---------
-
 The outline is 2,544 x 1,696 um, fixed at RTL freeze (see Area and
-utilization). The core sits 15 um inside the die edge, snapped to the
-0.48 x 3.78 um site. The rules below are those of the floorplan script. The
-coordinates are those of run place-3, which was made on the earlier outline
-of 2,505 x 1,670 um (core from 15.36, 15.12 to 2489.76, 1651.86 um); on the
-frozen outline the same rules move the array and the table strip by the
-change in width and the north rows by the change in height.
+utilization). The core runs from (15.36, 15.12) to (2528.64, 1678.32) um,
+15 um inside the die edge and snapped to the 0.48 x 3.78 um site. The rules
+below are those of the floorplan script, and the coordinates are those of run
+place-5 (trial 5e), which the later runs build on.
 
 The ten line macros (596.48 x 118.78 um each) form an array of two columns
 and five rows along the north edge, west of the table strip. Each row holds
@@ -911,49 +916,55 @@ channel of 100 um. From one pair to the next the rows meet back to back with
 only the 20 um halo between them, and the last row faces south into the
 decoder, filter and converter band.
 
-The macros block Metal1 to Metal4 and Metal5 runs horizontally, so a net from
-a pin channel can reach the band south of the array only between the columns.
-The columns stand 300 um apart, and the 260 um between their halos is a
-corridor of wiring without cell rows from the bottom of the array to the top
-of the core. The two pin channels have no rows either: their nets leave the
-channel sideways on Metal3 and Metal5 and turn south in the corridor. The
-capture registers and slot multiplexers of the line buffer are placed by the
-tools south of the array, since the read data has two cycles to arrive (run
-place-3 compares this with the earlier floorplans).
-
 .. list-table::
    :header-rows: 1
 
    * - Row
      - Slot
      - Orientation
-     - y in place-3 (um)
+     - y (um)
    * - 0
      - 0
      - R0
-     - 1530.90 to 1649.68
+     - 1557.36 to 1676.14
    * - 1
      - 1
      - MX
-     - 1311.66 to 1430.44
+     - 1338.12 to 1456.90
    * - 2
      - 2
      - R0
-     - 1171.80 to 1290.58
+     - 1198.26 to 1317.04
    * - 3
      - 3
      - MX
-     - 952.56 to 1071.34
+     - 979.02 to 1097.80
    * - 4
      - 4
      - R0
-     - 812.70 to 931.48
+     - 839.16 to 957.94
 
-The west column spans x = 585.60 to 1182.08 um and the east column 1482.40 to
-2078.88 um. The two even-line macros (784.48 x 118.78 um) sit side by side on
-the south edge of the core, both in MX with their pins facing north into the
-encoder above them (x = 15.36 to 799.84 um and 839.52 to 1624.00 um,
-y = 15.12 to 133.90 um).
+The west column spans x = 630.72 to 1227.20 um and the east column 1527.52 to
+2124.00 um. Over a macro, Metal1 to Metal3 are closed, Metal4 is taken by the
+macro's own obstructions and its supply pins, and Metal5 runs horizontally,
+so a net can cross the array from north to south only in the 300 um
+corridor between the columns or beside the array. The SRAMs' Metal4 supply
+pins reach 39 um in from the pin edge. The global router does not count
+them, so the placement stage turns each one into a routing obstruction 0.2 um
+larger than the pin (route-1 had its shorts there).
+
+The pin channels and the corridor keep one row in three
+(``FLOW_BAND_ROWS``). The capture registers, slot multiplexers, address and
+enable drivers and the repeaters of the macro buses sit there beside the
+pins, at a low density, and the rest of the space is left to the wires
+(place-5 compares this with the rowless channels of place-4).
+
+The two even-line macros (784.48 x 118.78 um) sit on the south edge of the
+core, both in MX with their pins facing north into the encoder above them.
+The west one sits in the corner (x = 15.36 to 799.84 um) and the east one
+under the east end of the array (x = 1339.20 to 2123.68 um), both at
+y = 15.12 to 133.90 um. Nothing routes north over a macro, so the south pins
+sit in the gap between them.
 
 .. list-table::
    :header-rows: 1
@@ -961,16 +972,16 @@ y = 15.12 to 133.90 um).
    * - Edge
      - Layer
      - Ports
-     - Allowed span in place-3 (um)
+     - Allowed span (um)
    * - north
      - Metal2
      - AXI write channels, ``mem_clk`` and ``mem_rst_n``, AXI read channels,
        west of the array
-     - 15 to 285, 290 and 292, 295 to 566
+     - 15 to 307, 312 and 315, 317 to 611
    * - west
      - Metal3
      - ``vin_*``, from above the even-line macros to 60% of the height
-     - 154 to 1002
+     - 154 to 1018
    * - east
      - Metal3
      - ``vout_*``, ``stat_*``
@@ -978,50 +989,52 @@ y = 15.12 to 133.90 um).
    * - south
      - Metal2
      - ``pix_clk``, ``pix_rst_n``, ``scan_*``, ``test_mode``
-     - 1102 to 1402 (150 um either side of the middle)
+     - 1082 to 1319 (the gap between the even-line macros, within 190 um of
+       the middle)
 
-The pin placer picks each pin's place within its span. In place-3 the video
-input pins sit between y = 846 and 876 um and the video output pins between
-y = 802 and 832 um.
+The pin placer picks each pin's place within its span. In place-5
+``pix_clk`` sits at x = 1277.76 um on the south edge and ``mem_clk`` at
+x = 312.48 um on the north edge.
 
 Four region guides keep the cells of the largest units near their macros and
 pins during global placement, and keep other cells out. Each box is sized for
 its unit's cell area after scan insertion at a planned density of 45%. The
 AXI masters take the north-west under their pins, from the top down. The
-encoder takes a strip above the even-line macros, as wide as the two macros.
-The decoders, filter and converter take the band under the array, across its
-width. The table and interpolation take the east strip over the whole core
-height, whose width is the larger of 230 um and the table box's area over the
-core height. The guides are lifted before repair and legalization.
+encoder takes a strip above the even-line macros, from the west edge of the
+core to the east end of the east macro. The decoders, filter and converter
+take the band under the array, across its width. The table and
+interpolation take the east strip over the whole core height, whose width is
+the larger of 230 um and the table box's area over the core height. The
+guides are lifted before repair and legalization.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
-     - Box in place-3 (um)
+     - Box in place-5 (um)
      - Cells
      - Cell area (um2)
      - Density at global placement
    * - axi
-     - 15.4, 1538.5 to 565.6, 1651.9
+     - 15.4, 1572.5 to 610.7, 1678.3
      - 823
      - 27,515
-     - 46.9%
+     - 46.1%
    * - encoder
-     - 15.4, 153.9 to 1624.0, 310.0
+     - 15.4, 153.9 to 2123.7, 272.2
      - 6,211
      - 114,579
      - 48.5%
    * - band
-     - 585.6, 598.3 to 2078.9, 792.7
+     - 630.7, 624.7 to 2124.0, 819.2
      - 9,025
      - 130,651
-     - 48.7%
+     - 48.8%
    * - table
-     - 2098.9, 15.1 to 2489.8, 1651.9
+     - 2144.0, 15.1 to 2528.6, 1678.3
      - 10,306
      - 287,546
-     - 48.7%
+     - 48.0%
 
 The power grid has straps of both nets on Metal5 and TopMetal1 over the
 whole core, macros included:

@@ -17,13 +17,15 @@ foreach net [[ord::get_db_block] getNets] {
 }
 
 # Metal2 carries the cells' pins and Metal3 the rails' neighbours, so both
-# get less of their capacity in the global route. The same setting took the
-# congestion figures of the placement stage.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# get less of their capacity in the global route. The route must end without
+# overflow: the incremental reroutes of antenna repair and of the ECO stage
+# otherwise spend their time in maze routing around it (route-2's first
+# start, 268 edges, did not end in 20 minutes).
+set_global_routing_layer_adjustment Metal2 0.6
+set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
-global_route -congestion_iterations 5 -allow_congestion -congestion_report_file $build/route_congestion.rpt -verbose
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/route_congestion.rpt -verbose
 write_guides $build/route.guide
 
 # Diodes on the nets that the global route leaves over the antenna ratio

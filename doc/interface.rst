@@ -363,8 +363,8 @@ In functional use ``scan_en`` and ``test_mode`` are tied low. In scan test
 through, and ``scan_en`` is high during shift, which also holds every clock
 gate open. The tester drives both clock ports in shift (the shift constraints
 assume 25 MHz) and holds ``pix_rst_n`` and ``mem_rst_n`` inactive. Chains 0
-to 6 run from ``scan_in[k]`` to ``scan_out[k]`` on ``pix_clk`` and chain 7 on
-``mem_clk``.
+to 5 run from ``scan_in[k]`` to ``scan_out[k]`` on ``pix_clk`` and chains 6
+and 7 on ``mem_clk``.
 
 The supply pins are the block's TopMetal1 straps of ``VDD`` and ``VSS``. The
 chip's grid is expected to feed every strap, at five points along it in the

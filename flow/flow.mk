@@ -123,9 +123,29 @@ flow-check: $(FLOW_BUILD)/3_place.odb flow/check_floorplan.tcl $(FLOW_SHIFT_SDC)
 flow-clean:
 	rm -rf $(FLOW_BUILD)
 
-# Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC
-.PHONY: views
-views: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/tcon_od_slow.lib $(FLOW_BUILD)/tcon_od_fast.lib
+# Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and
+# SDC. GDS and SPEF stay as the flow built them. The models, LEF, netlist and
+# mode SDCs go to VIEWS_BUILD, one openroad session for each.
+VIEWS_BUILD ?= $(FLOW_BUILD)
+VIEWS_RUN = VIEWS_BUILD=$(VIEWS_BUILD) $(OPENROAD)
+VIEWS_SDC_func = $(FLOW_SDC)
+VIEWS_SDC_shift = $(FLOW_SHIFT_SDC)
 
-$(FLOW_BUILD)/tcon_od_%.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl
-	VIEW_CORNER=$* $(OPENROAD) -log $(FLOW_BUILD)/views_$*.log flow/views.tcl
+.PHONY: views
+views: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.spef \
+  $(VIEWS_BUILD)/tcon_od_slow.lib $(VIEWS_BUILD)/tcon_od_fast.lib $(VIEWS_BUILD)/tcon_od.lef \
+  $(VIEWS_BUILD)/tcon_od_func.sdc $(VIEWS_BUILD)/tcon_od_shift.sdc $(VIEWS_BUILD)/tcon_od.v
+
+$(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb ;
+
+$(VIEWS_BUILD)/tcon_od_%.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl constraints/tcon_od_views.sdc $(FLOW_SDC)
+	mkdir -p $(VIEWS_BUILD)
+	VIEW_STEP=$* $(VIEWS_RUN) -log $(VIEWS_BUILD)/views_$*.log flow/views.tcl
+
+$(VIEWS_BUILD)/tcon_od.lef: $(VIEWS_BUILD)/tcon_od_slow.lib ;
+
+$(VIEWS_BUILD)/tcon_od_%.sdc: $(FLOW_BUILD)/6_final.odb flow/views.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+	mkdir -p $(VIEWS_BUILD)
+	VIEW_STEP=$* VIEW_SDC=$(VIEWS_SDC_$*) $(VIEWS_RUN) -log $(VIEWS_BUILD)/views_$*.log flow/views.tcl
+
+$(VIEWS_BUILD)/tcon_od.v: $(VIEWS_BUILD)/tcon_od_func.sdc ;

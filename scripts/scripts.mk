@@ -129,3 +129,50 @@ workload-power-mutant:
 	$(PYTHON) scripts/power_hold_enable.py $(POWER_NETLIST) $(POWER_MUTANT_OUT)/held_enable.v
 	$(call POWER_MUTANT,held_enable,--netlist $(POWER_MUTANT_OUT)/held_enable.v,^FAIL duty_line_max_pct)
 	grep "^FAIL duty_idle_enabled_cycles" $(POWER_MUTANT_OUT)/held_enable.log
+
+# Integrator's check of the hand-off views against the routed block: make
+# integration-check [VIEWS_BUILD=...], and a damaged LEF and Liberty that
+# must fail it. The damaged views are timed against the block results of the
+# last make integration-check.
+INTEGRATION_VIEWS = $(or $(VIEWS_BUILD),$(FLOW_BUILD))
+INTEGRATION_OUT ?= build/integration/check
+INTEGRATION_RUN = timeout 1200 openroad -no_init -no_splash -exit -threads 1
+# LEF, Liberty with @corner@ for the corner, report folder
+INTEGRATION_ENV = INTEGRATION_LEF=$(1) INTEGRATION_LIB=$(2) INTEGRATION_OUT=$(3) \
+	INTEGRATION_NETLIST=$(INTEGRATION_VIEWS)/tcon_od.v INTEGRATION_SPEF=$(FLOW_BUILD)/6_final.spef \
+	INTEGRATION_SDC=constraints/tcon_od_views.sdc
+# step, corner, LEF, Liberty, report folder
+INTEGRATION_STEP = INTEGRATION_STEP=$(1) INTEGRATION_CORNER=$(2) $(call INTEGRATION_ENV,$(3),$(4),$(5)) \
+	$(INTEGRATION_RUN) -log $(5)/$(1)_$(2).log scripts/integration_check.tcl > /dev/null 2>&1
+INTEGRATION_REPORT = INTEGRATION_STEP=report $(call INTEGRATION_ENV,$(1),$(2),$(3)) tclsh scripts/integration_check.tcl
+INTEGRATION_LEF = $(INTEGRATION_VIEWS)/tcon_od.lef
+INTEGRATION_LIB = $(INTEGRATION_VIEWS)/tcon_od_@corner@.lib
+
+.PHONY: integration-check integration-check-mutant
+
+# A step that stops leaves its result unfinished, which the report fails
+integration-check:
+	@mkdir -p $(INTEGRATION_OUT)
+	for corner in slow fast; do \
+	  $(call INTEGRATION_STEP,block,$$corner,$(INTEGRATION_LEF),$(INTEGRATION_LIB),$(INTEGRATION_OUT)); \
+	  $(call INTEGRATION_STEP,model,$$corner,$(INTEGRATION_LEF),$(INTEGRATION_LIB),$(INTEGRATION_OUT)); \
+	done; \
+	$(call INTEGRATION_REPORT,$(INTEGRATION_LEF),$(INTEGRATION_LIB),$(INTEGRATION_OUT))
+
+# A LEF without vin_data[3] and with vout_valid on Metal4, and a slow model
+# whose vin_data[47] needs 0.2 ns more setup
+integration-check-mutant:
+	@test -f $(INTEGRATION_OUT)/block_slow.txt -a -f $(INTEGRATION_OUT)/block_fast.txt || \
+	  { echo "No block results in $(INTEGRATION_OUT): run make integration-check first"; exit 1; }
+	@mkdir -p $(INTEGRATION_OUT)/mutant
+	cp $(INTEGRATION_OUT)/block_slow.txt $(INTEGRATION_OUT)/block_fast.txt $(INTEGRATION_OUT)/mutant/
+	INTEGRATION_STEP=damage $(call INTEGRATION_ENV,$(INTEGRATION_LEF),$(INTEGRATION_LIB),$(INTEGRATION_OUT)/mutant) \
+	  tclsh scripts/integration_check.tcl
+	for corner in slow fast; do \
+	  $(call INTEGRATION_STEP,model,$$corner,$(INTEGRATION_OUT)/mutant/tcon_od.lef,$(INTEGRATION_OUT)/mutant/tcon_od_@corner@.lib,$(INTEGRATION_OUT)/mutant); \
+	done
+	@if $(call INTEGRATION_REPORT,$(INTEGRATION_OUT)/mutant/tcon_od.lef,$(INTEGRATION_OUT)/mutant/tcon_od_@corner@.lib,$(INTEGRATION_OUT)/mutant) \
+	  > $(INTEGRATION_OUT)/mutant/report.log 2>&1; then echo "Damaged views passed the integration check"; exit 1; fi
+	grep -F "FAIL port vin_data[3] missing from the abstract LEF" $(INTEGRATION_OUT)/mutant/report.log
+	grep -F "FAIL port vout_valid on the east side on Metal4, not east on Metal3" $(INTEGRATION_OUT)/mutant/report.log
+	grep -E "^FAIL slow setup at input at vin_data\[47\] .*difference \+0\.2" $(INTEGRATION_OUT)/mutant/report.log

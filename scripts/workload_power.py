@@ -23,6 +23,9 @@ CLOCK_GATE = "sg13g2_slgcp_1"
 
 SCRIPTS = Path(__file__).resolve().parent
 
+# Machine-readable copy of the report's figures, for the chip-level power budget
+TABLE_NAME = "power_table.json"
+
 # The bench model is named TOP, which is also what names the netlist library's trace
 SCOPE = ("TOP", "tcon_od_tb", "dut")
 
@@ -321,7 +324,8 @@ def power(options, role, simulation, out, view):
     if abs(macro_total - groups["Macro"]["total"]) > 0.02 * max(total, 1e-12):
         raise CannotRun(f"{role}: macro instances sum to {macro_total} W, the Macro group is {groups['Macro']['total']} W")
     return {"total_w": total, "macro_w": macro_total, "cells_w": total - macro_total,
-            "clock_w": groups["Clock"]["total"], "missing": missing, "seconds": seconds}
+            "clock_w": groups["Clock"]["total"], "leakage_w": groups["Total"]["leakage"],
+            "missing": missing, "seconds": seconds}
 
 
 def write_netlist(options, out):
@@ -353,6 +357,7 @@ def main():
 
     out = Path(options.out)
     out.mkdir(parents=True, exist_ok=True)
+    (out / TABLE_NAME).unlink(missing_ok=True)
     tests = {role: role for role in ROLES}
     for item in options.test:
         role, _, test = item.partition("=")
@@ -443,6 +448,7 @@ def main():
 
     write_report(out, options, tests, simulations, powers, figures, misses, build_seconds,
                  time.monotonic() - started)
+    write_table(out, options, tests, simulations, powers, figures, misses)
     for figure, text in misses:
         print(f"FAIL {figure} {text}")
     log("FAIL" if misses else "PASS")
@@ -487,6 +493,47 @@ def write_report(out, options, tests, simulations, powers, figures, misses, buil
     lines.append("Result: " + ("FAIL" if misses else "PASS"))
     lines += [f"  {figure} {text}" for figure, text in misses]
     (out / "report.txt").write_text("\n".join(lines) + "\n")
+
+
+def write_table(out, options, tests, simulations, powers, figures, misses):
+    """The report's figures as JSON: power by part for each workload, ratios and macro duty."""
+    workloads = {}
+    for role in ROLES:
+        result = powers[role]
+        workloads[role] = {
+            "test": tests[role],
+            "cycles": simulations[role]["cycles"],
+            "total_mw": round(1e3 * result["total_w"], 4),
+            "cells_mw": round(1e3 * result["cells_w"], 4),
+            "srams_mw": round(1e3 * result["macro_w"], 4),
+            "clock_tree_mw": round(1e3 * result["clock_w"], 4),
+            "leakage_mw": round(1e3 * result["leakage_w"], 4),
+        }
+    duty = {}
+    for name in sorted(simulations["full_load"]["enabled"]):
+        duty[name] = {"kind": simulations["full_load"]["kinds"][name]}
+        for role in ROLES:
+            cycles = simulations[role]["cycles"]
+            duty[name][f"{role}_pct"] = round(100.0 * simulations[role]["enabled"].get(name, 0) / cycles, 3)
+    table = {
+        "netlist": str(options.netlist),
+        "parasitics": str(options.spef) if options.spef else f"placement estimate of {options.odb}",
+        "corner": "typical, 1.20 V, 25 C",
+        "units": "mW; cells_mw is the total less the SRAMs, clock_tree_mw the clock network, "
+                 "leakage_mw the leakage of every cell and SRAM",
+        "workloads": workloads,
+        "ratios": {
+            "idle_to_full_load": round(figures["power_ratio_idle"], 4),
+            "partial_to_full_load": round(figures["power_ratio_partial"], 4),
+            "idle_max": IDLE_RATIO_MAX,
+            "partial_max": PARTIAL_RATIO_MAX,
+        },
+        "macro_enable_duty": duty,
+        "line_duty_max_pct": LINE_DUTY_MAX_PCT,
+        "result": "FAIL" if misses else "PASS",
+        "misses": [f"{figure} {text}" for figure, text in misses],
+    }
+    (out / TABLE_NAME).write_text(json.dumps(table, indent=2) + "\n")
 
 
 if __name__ == "__main__":

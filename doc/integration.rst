@@ -1,0 +1,539 @@
+tcon_od integration notes
+=========================
+
+``tcon_od`` is one hardened block with a west video input, an east video
+output to the panel formatter, and two AXI4 masters towards the memory
+controller's frame-store ports on its north edge. It runs on two asynchronous
+clocks, ``pix_clk`` at 148.5 MHz and ``mem_clk`` at 166 MHz, and has one
+supply pair on TopMetal1. This note is what the chip level needs to place,
+feed, clock and time it. Port behaviour is in the interface specification,
+and the design itself in the specification.
+
+The block is not signed off (see the last section). The figures below come
+from the routed database of run route-1 and its sign-off run signoff-1, which
+were made on the earlier outline of 2,505 x 1,670 um. Each such table carries
+the comment ``refresh at release`` in the source of this file, and the
+release run replaces its figures.
+
+Views
+-----
+
+``make views`` writes the hand-off views from the final database, each in an
+openroad session of its own. The GDS and SPEF are those of the flow's final
+stage. None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``build/flow/6_final.gds``
+     - layout with the kit's cell and SRAM layouts
+   * - LEF
+     - ``tcon_od.lef``
+     - abstract: outline, signal pins, supply straps, obstructions on every
+       layer the block uses (Metal1 to TopMetal1)
+   * - Liberty
+     - ``tcon_od_slow.lib``, ``tcon_od_fast.lib``
+     - timing model of the functional mode at the slow (1.08 V, 125 C) and
+       fast (1.32 V, -40 C) corners
+   * - netlist
+     - ``tcon_od.v``
+     - gate-level netlist with the scan chains stitched
+   * - SDC
+     - ``tcon_od_func.sdc``, ``tcon_od_shift.sdc``
+     - each mode as the tools read it, with the port delays resolved to
+       their reference registers
+   * - SPEF
+     - ``build/flow/6_final.spef``
+     - one extraction at the nominal rules
+   * - power
+     - ``power_table.json`` of ``make workload-power``
+     - power of the three bench workloads, by part
+
+The models are written from the functional constraints with
+``scan_en`` and ``test_mode`` held low, and without the ports' driving cells
+(``constraints/tcon_od_views.sdc``). A driving cell would be counted into
+every arc, the clock insertion included. On route-1 the ``sg13g2_buf_4`` of
+the functional SDC made the slow ``pix_clk`` insertion 0.27 ns longer
+(3.75 to 4.80 ns against 3.48 to 4.53 ns), so the chip must apply its own
+drivers at the block's inputs. The models carry no derate either, and the chip
+applies its own 5% on cells and nets.
+
+Outline and pins
+----------------
+
+The frozen outline is 2,544 x 1,696 um. Route-1 and its views are on
+2,505 x 1,670 um, and the spans below are those of route-1 until the release
+views replace them. Signal pins on the north and south edges are on
+Metal2, those on the west and east edges on Metal3. Nothing of the chip may
+route over the block below TopMetal2.
+
+.. image:: integration_pins.png
+
+The pin map is drawn by ``scripts/pin_map.py`` from the abstract LEF of
+route-1 (``$PYTHON_EXE scripts/pin_map.py tcon_od.lef doc/integration_pins.png``).
+Each pin is drawn as a 40 um mark so that it shows at this scale.
+
+.. refresh at release: route-1 pin spans
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Edge
+     - Pins
+     - Span on route-1 (um)
+   * - ``vin_*``
+     - west
+     - 51
+     - y = 834 to 876
+   * - ``vout_*``, ``stat_*``
+     - east
+     - 51 and 6
+     - y = 794 to 841
+   * - AXI write channels, ``axi_aw*``, ``axi_w*``, ``axi_b*``
+     - north
+     - 126
+     - x = 15 to 284
+   * - ``mem_clk``, ``mem_rst_n``
+     - north
+     - 2
+     - x = 290 and 292
+   * - AXI read channels, ``axi_ar*``, ``axi_r*``
+     - north
+     - 116
+     - x = 296 to 565
+   * - ``pix_clk``, ``pix_rst_n``, ``scan_*``, ``test_mode``
+     - south
+     - 20
+     - x = 1102 to 1254
+
+The views stage checks that every signal pin of the LEF lies on its group's
+edge and layer and that both supply pins are on TopMetal1 alone, and stops
+otherwise. On route-1 it found 372 signal pins and 2 supply pins in place.
+
+Supplies and static drop
+------------------------
+
+The supply pins are the TopMetal1 straps of ``VDD`` and ``VSS``: vertical,
+7.56 um wide, 75.6 um apart for each net and alternating, over the whole core.
+Metal5 straps (1.89 um, 37.8 um pitch for each net) run across them and over
+every SRAM. The chip feeds each rail from TopMetal2 at five points, the strap
+nearest each corner of the core and the one nearest its centre.
+
+The sign-off drop analysis fed each rail at exactly those five points at the
+full-load power of the bench (91.7 mW at the typical corner). We grouped its
+voltage map by the nearest feed point, by hand and not with a project
+script, to give the worst drop in the area that each point serves:
+
+.. refresh at release: signoff-1 static drop
+
+.. list-table::
+   :header-rows: 1
+
+   * - Feed point
+     - VDD at (um)
+     - VDD drop (mV)
+     - VSS at (um)
+     - VSS drop (mV)
+   * - south-west
+     - 72.06, 19.9
+     - 9.29
+     - 34.26, 19.9
+     - 9.73
+   * - south-east
+     - 2415.66, 19.9
+     - 11.96
+     - 2453.46, 19.9
+     - 12.32
+   * - north-west
+     - 72.06, 1647.49
+     - 10.05
+     - 34.26, 1647.08
+     - 9.58
+   * - north-east
+     - 2415.66, 1647.49
+     - 11.69
+     - 2453.46, 1647.08
+     - 12.40
+   * - centre
+     - 1281.66, 835.0
+     - 12.35
+     - 1243.86, 835.0
+     - 12.45
+
+The worst drop is 12.4 mV on each rail (1.03% of 1.2 V on VDD, 1.04% on
+VSS). The requirement allows 2% at 1.25 times full-load power, which is 1.6%
+(19.2 mV) at full-load power since static drop scales with the current. The
+block therefore takes 65% of the drop budget, and the chip's grid from its
+pads to the five TopMetal2 taps may drop at most 6.8 mV at full-load power
+(8.5 mV at 1.25 times) on each rail for the sum to hold. On the frozen outline
+the points move with the straps (VDD at x = 72.06, 2491.26 and 1281.66 um,
+y = 19.9, 1673.54 and 848.0 um).
+
+Clocks
+------
+
+Both clocks enter on Metal2 pins and are buffered inside the block by a
+scripted trunk to the centre of their registers. The Liberty models give the
+insertion delay from the clock pin to the registers as ``min_clock_tree_path``
+and ``max_clock_tree_path``.
+
+.. refresh at release: route-1 models
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion, min to max (ns)
+     - Skew (ns)
+   * - ``pix_clk``
+     - slow
+     - 3.484 to 4.528
+     - 1.043
+   * - ``pix_clk``
+     - fast
+     - 1.589 to 2.055
+     - 0.466
+   * - ``mem_clk``
+     - slow
+     - 1.849 to 2.582
+     - 0.733
+   * - ``mem_clk``
+     - fast
+     - 0.831 to 1.146
+     - 0.315
+
+The specification caps ``pix_clk`` insertion at 3.0 ns and skew at 0.6 ns,
+because the formatter's clock is balanced against this block. Route-1 misses
+both, and the cap is open. The port budgets below count from the mean clock
+arrival at the block's registers, so the chip's tree must deliver the
+receiver's and the formatter's clocks at that mean. The integration check
+uses the midpoint of the model's insertion for it (4.01 ns slow, 1.82 ns fast
+on ``pix_clk``). ``mem_clk`` has no cap, but the memory controller's
+frame-store ports see the same budgets against it.
+
+Port budgets and loads
+----------------------
+
+Each budget is the external part of the cycle: the delay that the neighbour
+may take before an input reaches the pin, or after an output leaves it,
+counted from the mean clock arrival at the block's registers. The holds are
+against zero external delay.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget (ns)
+     - Driver and load assumed
+   * - ``vin_*``
+     - ``pix_clk``
+     - 2.7 input
+     - ``sg13g2_buf_4``
+   * - ``vout_*``
+     - ``pix_clk``
+     - 2.7 output
+     - 10 fF
+   * - ``axi_*`` inputs
+     - ``mem_clk``
+     - 3.3 input
+     - ``sg13g2_buf_4``
+   * - ``axi_*`` outputs
+     - ``mem_clk``
+     - 3.3 output
+     - 20 fF
+   * - ``stat_*``
+     - ``pix_clk``
+     - 40% of the period (2.69) output
+     - 10 fF
+   * - ``pix_rst_n``, ``mem_rst_n``
+     - own domain
+     - none in the functional mode (asynchronous, released inside)
+     - ``sg13g2_buf_4``
+   * - ``scan_*``, ``test_mode``
+     - ``pix_clk`` (chains 0 to 5, ``scan_en``, ``test_mode``) or
+       ``mem_clk`` (chains 6 and 7)
+     - 40% of the 40 ns shift period
+     - ``sg13g2_buf_4``, 10 fF
+
+Timing model check
+------------------
+
+``make integration-check`` is the chip level's view of these figures. It
+builds a wrapper from the tech LEF, the block's abstract LEF and the Liberty
+model of one corner: a Verilog top (written to the build folder) that
+instances the block, a die 50 um larger on every side with the block in its
+middle, and each top port on the die edge beside its block pin. In one
+session for each corner it times every port through the model, then times the
+routed netlist with its SPEF on the same terms (no derates, no port drivers,
+the loads above) and compares the two port by port. It fails on a view that
+cannot be read, a port missing from the LEF or the Liberty, a pin off its edge
+or layer, a difference above 10 ps in a setup or hold time at an input, in a
+clock-to-output delay or in the clock insertion, and on a negative slack of a
+port budget through the model. ``make integration-check-mutant`` feeds it a
+LEF without ``vin_data[3]`` and a slow model whose ``vin_data[47]`` asks
+0.2 ns more setup, and must see it fail on both.
+
+.. refresh at release: route-1 integration check
+
+On route-1's views (``make integration-check VIEWS_BUILD=...`` with the
+views of that database) the check passed at both corners. Every pin was on its
+edge and layer, the model's clock insertion equalled the block's to the
+picosecond, and the largest difference at one port was 7 ps (the setup of
+``pix_rst_n`` at the slow corner). The worst figures by group, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Group
+     - Slow, block / model
+     - Fast, block / model
+   * - setup at input
+     - ``vin_*``
+     - -0.455 / -0.455
+     - -0.255 / -0.255
+   * - hold at input
+     - ``vin_*``
+     - 3.510 / 3.510
+     - 1.601 / 1.601
+   * - setup at input
+     - AXI inputs
+     - 0.320 / 0.320
+     - 0.053 / 0.053
+   * - hold at input
+     - AXI inputs
+     - 1.522 / 1.522
+     - 0.707 / 0.707
+   * - clock-to-output, latest
+     - ``vout_*``
+     - 5.920 / 5.920
+     - 2.626 / 2.626
+   * - clock-to-output, latest
+     - AXI outputs
+     - 3.063 / 3.062
+     - 1.355 / 1.354
+   * - clock-to-output, earliest
+     - ``vout_*``
+     - 5.019 / 5.104
+     - 2.235 / 2.288
+   * - clock-to-output, earliest
+     - AXI outputs
+     - 2.416 / 2.499
+     - 1.065 / 1.112
+
+The setup and hold times count from the clock edge at the block's clock pin,
+so they hold the insertion delay: ``vin_*`` needs its data held 3.51 ns after
+the ``pix_clk`` edge at the pin at the slow corner, which a receiver clocked
+at the block's mean register arrival provides.
+
+Slack of the budgets through the model, from the midpoint of the model's
+insertion and without derates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Slow, setup / hold
+     - Fast, setup / hold
+   * - ``vin_*``
+     - 0.283 / 0.446
+     - 2.267 / 0.171
+   * - ``vout_*``
+     - 1.920 / 1.048
+     - 3.030 / 0.416
+   * - ``stat_*``
+     - 1.440 / 1.312
+     - 2.805 / 0.586
+   * - AXI inputs
+     - 0.008 / 0.644
+     - 1.502 / 0.232
+   * - AXI outputs
+     - 1.698 / 0.233
+     - 2.179 / 0.073
+
+The AXI inputs keep 8 ps of setup at the slow corner, before the 5% derate
+that sign-off applies, so the memory controller's side of the 3.3 ns budget
+has no room to spare.
+
+The model writer keeps only the latest clock-to-output of each output, one
+figure for a rising and one for a falling output, so the chip's hold check at
+an output sees the earlier of those two where the earliest path applies. That
+is 50 to 95 ps late in the table above (the earliest rows, which the check
+lists and does not judge), and the chip must allow for it in hold at the
+formatter and the memory controller. With it, the AXI outputs keep about
+20 ps of hold at the fast corner. The setup and hold times at the inputs
+are scalars taken at an ideal input edge, so a slow input slew at the chip
+level is not seen in them.
+
+Resets
+------
+
+``pix_rst_n`` and ``mem_rst_n`` are active low and asynchronous. Each is
+released inside the block through a two-flop synchronizer in its own domain,
+so the chip needs no timing between a reset and its clock, and may assert
+either at any time, alone or together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - What the block does
+   * - ``pix_rst_n``
+     - ``vout_valid`` stays low and the input is ignored while it is low. All
+       pix state returns to its defaults, so the next frame passes through
+       until a reference has been written again. The mem side drains: it
+       issues no new address, completes every accepted write burst with
+       ``WSTRB`` zero, takes every write response, keeps ``RREADY`` high and
+       drops the beats of every accepted read.
+   * - ``mem_rst_n``
+     - No AXI valid or ready is asserted while it is low, and every
+       outstanding transaction is dropped. The memory controller's
+       frame-store ports must be reset by the same signal, so that both sides
+       drop them together. The pix side ends overdrive for the rest of the
+       frame, fails the reference being written and resumes overdrive at the
+       first frame written completely after the link comes back.
+
+After ``pix_rst_n`` the first input cycle that counts is the one sampled at
+the third ``pix_clk`` edge after the port rises. A line that starts there
+needs ``vin_line_start`` and a packet its sync word. After either reset the
+AXI masters wait until both halves of their FIFOs are linked again.
+
+Scan
+----
+
+Full scan with eight chains, each inside one clock domain. The tester drives
+both clock ports at 25 MHz during shift (the shift SDC assumes a 40 ns
+period), holds ``test_mode`` high throughout test, so that each reset
+synchronizer passes its port straight through, and holds both resets
+inactive. ``scan_en`` high selects the chain input of every flop and holds
+every clock gate open. In functional use ``scan_en`` and ``test_mode`` are
+tied low.
+
+.. refresh at release: route-1 scan chains
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+   * - 0 to 5 (``scan_in[k]`` to ``scan_out[k]``)
+     - ``pix_clk``
+     - 1,643 each
+   * - 6
+     - ``mem_clk``
+     - 1,337
+   * - 7
+     - ``mem_clk``
+     - 1,336
+
+The longest chain sets a shift of 1,643 cycles, 65.7 us at 25 MHz. A shift
+through all eight chains of route-1's netlist came back without a mismatch
+(``make scan-shift``).
+
+Frame store
+-----------
+
+The block keeps two reference frames in the frame store and alternates
+between them, writing one while it reads the other. Their bases come from the
+mode packet and must have bits 11:0 zero. Reference line ``r`` of buffer
+``b`` starts at ``base[b] + 4096 r``, and a buffer spans ``4096 H/2`` bytes
+for an active height ``H`` (2,211,840 bytes at 1080 lines). The two buffers
+must not overlap.
+
+A line of width ``W`` is ``ceil(3 W / 16)`` beats of 8 bytes (360 beats,
+2,880 bytes at 1920), written and read as INCR bursts of 16 beats and one
+shorter last burst, with one ID, in order and never across 4 KB. When the
+line's word count is odd, the last beat is written with ``WSTRB`` 0x0F.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value at 1080p120
+   * - average traffic, each of write and read
+     - 1.49 Gb/s (186.6 MB/s)
+   * - write port while an odd panel line arrives
+     - 445 MB/s, against 1,328 MB/s at one beat a ``mem_clk`` cycle
+   * - longest stall of the write port
+     - 0.5 us of ``AWREADY`` or ``WREADY`` low, or of ``BVALID`` late with
+       eight bursts outstanding; a longer one fails the reference being
+       written (``stat_write_overrun``)
+   * - read latency
+     - each line must arrive within about two line times of its request
+       (about 14.8 us); a later one passes the rest of the frame through
+       (``stat_late_fetch``)
+   * - last write response of a frame
+     - at least about 70 ns before the next ``vin_frame_start``, or the
+       next frame passes through
+
+Writes and reads never touch the same buffer within a frame, so the
+controller may order them freely.
+
+Power
+-----
+
+The power of the three bench workloads, measured on route-1's netlist with
+its SPEF at the typical corner (1.20 V, 25 C), with activity over three
+frames of 512 x 64 active pixels each (``make workload-power``, whose
+``power_table.json`` holds these figures):
+
+.. refresh at release: route-1 workload power
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Total (mW)
+     - Standard cells (mW)
+     - SRAMs (mW)
+     - Clock tree (mW)
+     - Leakage (mW)
+   * - full load
+     - 91.89
+     - 88.77
+     - 3.12
+     - 45.51
+     - 0.026
+   * - partial load
+     - 39.24
+     - 38.24
+     - 1.00
+     - 24.20
+     - 0.026
+   * - idle
+     - 16.31
+     - 16.31
+     - 0.002
+     - 14.07
+     - 0.026
+
+Standard-cell power in idle is 18.4% of full load (the specification allows
+15%, and this is open) and in partial load 43.1% (45% allowed). Each line
+macro is enabled on 19.17% (slots 0 and 1) or 17.54% (slots 2 to 4) of the
+full-load cycles, each even-line macro on 20.79%, and no macro in idle. The
+clock tree above the root gates runs free, which is most of the idle figure.
+
+Not signed off
+--------------
+
+Route-1 and signoff-1 are the latest complete pass. The open items, each in
+``signoff/pending``:
+
+- setup (-6.84 ns at the slow corner) and hold (-0.42 ns functional, -2.10 ns
+  in shift) misses, and recovery from ``pix_rst_n``;
+- slew and load on the line macros' nets, clock buffers over the fanout limit,
+  and register clock slew;
+- 632 antenna violations, 502 router markers and one LVS short at the first
+  pin channel, and a DRC run that had not finished;
+- ``pix_clk`` insertion and skew over their caps, and the idle power ratio.
+
+None of these figures is final until the release run on the frozen outline
+replaces the tables marked above.

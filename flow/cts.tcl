@@ -1,116 +1,55 @@
-# Clock trees: a scripted trunk for each clock, the tree builder below its
-# root gates, then the SDC again with the built tree and timing repair
+# Clock trees: root gates at the centre of each domain behind a scripted
+# trunk, scripted branches to the regions, the tree builder for the leaf
+# trees only, then padding on the gated side to balance the branches. The
+# SDC is read again with the built tree, and timing is repaired.
 source flow/setup.tcl
 read_db $build/3_place.odb
 read_sdc $sdc
 source $platform/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $signal_layers
+source flow/clock_tree.tcl
 
-set block [ord::get_db_block]
-set trunk_master [[ord::get_db] findMaster sg13g2_buf_16]
-set stage_length 500.0
+set report [open $build/cts_tree.rpt w]
 
-proc location {iterm} {
-  lassign [[$iterm getInst] getLocation] x y
-  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+# Trunk, root gates and branches
+set domains {}
+foreach clock {pix_clk mem_clk} {
+  lappend domains [build_domain $clock]
 }
+detailed_placement
 
-proc centroid {iterms} {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $iterms {
-    lassign [location $iterm] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
+# Leaf trees. Every net handed over is a root of its own, so the tree builder
+# balances nothing between them; the padding below does that.
+set nets {}
+foreach branches $domains {
+  foreach net [leaf_nets $branches] {
+    lappend nets [$net getName]
   }
-  set count [llength $iterms]
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
 }
-
-proc distance {from to} {
-  return [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]
-}
-
-# One buffer at a place, driven from net, taking over the given loads
-proc add_stage {net loads name point} {
-  global block trunk_master
-  set inst [odb::dbInst_create $block $trunk_master $name]
-  set output [odb::dbNet_create $block ${name}_clock]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $net
-  [$inst findITerm X] connect $output
-  foreach load $loads {
-    $load disconnect
-    $load connect $output
-  }
-  lassign $point x y
-  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-  $inst setPlacementStatus PLACED
-  return $output
-}
-
-# A run of stages from one point to another, the first at the start and the
-# last at the end, so that the last one drives the region's tap net
-proc add_chain {net loads name from to stages} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  for {set stage 0} {$stage < $stages} {incr stage} {
-    set share [expr {$stages > 1 ? double($stage) / ($stages - 1) : 1.0}]
-    set point [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
-    set net [add_stage $net $loads ${name}_$stage $point]
-  }
-  return $net
-}
-
-proc sinks {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT"} {
-      lappend found $iterm
-    }
-  }
-  return $found
-}
-
-# The trunk of one clock: from the port to the centre of its registers. The
-# root gates stay beside the units that they clock, since the kit's only scan
-# clock gate is a weak one and cannot drive a wire out to its region; the tree
-# from the centre brings the clock to them.
-proc build_trunk {clock} {
-  global block stage_length
-  set port [$block findBTerm $clock]
-  set port_net [$port getNet]
-  set pin_box [$port getBBox]
-  set port_point [list [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]]
-
-  set register_pins {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    lappend register_pins [sta::sta_to_db_pin $pin]
-  }
-  set centre [centroid $register_pins]
-
-  set length [distance $port_point $centre]
-  set stages [expr {max(2, int(ceil($length / $stage_length)))}]
-  add_chain $port_net [sinks $port_net] ${clock}_trunk $port_point $centre $stages
-  utl::info FLW 20 [format "%s: trunk of %d stages over %.0f um to (%.1f, %.1f)." \
-    $clock $stages $length {*}$centre]
-}
+puts $report "Leaf trees on [llength $nets] nets"
+clock_tree_synthesis -clk_nets [join $nets] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 120 -macro_clustering_size 8 \
+  -distance_between_buffers 300
+detailed_placement
 
 foreach clock {pix_clk mem_clk} {
-  build_trunk $clock
+  puts $report "$clock: [limit_fanout $clock] nets split for fanout"
 }
-detailed_placement
 
-# The tree builder finds each clock from its port. The trunk's nets have one
-# sink each and get no tree, so the net at the centre becomes the root of
-# every gated tree below it. The kit's fanout limit of 8 binds the clock
-# buffers as well.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 200 -repair_clock_nets
+# Balance from the leaves up
+set_propagated_clock [all_clocks]
+set added [balance $domains]
+puts $report "$added delay cells in all"
 detailed_placement
+estimate_parasitics -placement
+sta::find_timing -full_update
+foreach clock {pix_clk mem_clk} {
+  lassign [arrival_spread $clock] count earliest latest
+  puts $report [format "%s: %d sinks, late arrival %.3f to %.3f ns, spread %.3f ns (slow, placement parasitics)" \
+    $clock $count $earliest $latest [expr {$latest - $earliest}]]
+}
+close $report
 write_db $build/4_tree.odb
 
 # Port budgets follow the mean arrival of the built tree
@@ -119,7 +58,9 @@ read_sdc $sdc
 estimate_parasitics -placement
 report_clock_skew -setup > $build/cts_skew.rpt
 
-# Setup, then hold at both corners with the scan paths included
+# Slew and fanout first: the enables of cloned gates now reach several
+# places. Then setup, and hold at both corners with the scan paths included.
+repair_design
 repair_timing -setup -setup_margin 0.05 -max_utilization 70 -repair_tns $::env(FLOW_TNS_PERCENT)
 repair_timing -hold -hold_margin 0.05 -max_utilization 75
 detailed_placement

@@ -1,6 +1,7 @@
 # ECO on the routed database: repair with extracted parasitics, reroute only
 # what changed, then the router's leftover violations and antennas
 source flow/setup.tcl
+source flow/global_route.tcl
 read_db $build/5_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -72,7 +73,8 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 remove_fillers
-global_route -start_incremental
+route_adjustments
+global_route -start_incremental -congestion_iterations 30 -allow_congestion
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02 -max_utilization 75 -repair_tns $::env(FLOW_TNS_PERCENT)
 repair_timing -hold -hold_margin 0.03 -max_utilization 80

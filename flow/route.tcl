@@ -1,5 +1,6 @@
 # Routing: global route, fill, detailed route
 source flow/setup.tcl
+source flow/global_route.tcl
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -16,20 +17,29 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# Metal2 carries the cells' pins and Metal3 the rails' neighbours, so both
-# get less of their capacity in the global route. The route must end without
-# overflow: the incremental reroutes of antenna repair and of the ECO stage
-# otherwise spend their time in maze routing around it (route-2's first
-# start, 268 edges, did not end in 20 minutes).
-set_global_routing_layer_adjustment Metal2 0.6
-set_global_routing_layer_adjustment Metal3 0.45
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+# The route must end without overflow: the incremental reroutes of repair
+# and antenna repair otherwise spend their time in maze routing around it
+# (route-2's first start, 268 edges, did not end in 20 minutes).
+route_adjustments
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/route_congestion.rpt -verbose
-write_guides $build/route.guide
+
+# Electrical and timing repair with the global route's parasitics. The
+# router holds its routes in this session and reroutes only what changes.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -max_utilization 75 -repair_tns $::env(FLOW_TNS_PERCENT)
+repair_timing -hold -hold_margin 0.05 -max_utilization 80
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
 
 # Diodes on the nets that the global route leaves over the antenna ratio
 repair_antennas -iterations 3 -ratio_margin 10
+write_guides $build/route.guide
 
 estimate_parasitics -global_routing
 

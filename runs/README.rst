@@ -163,3 +163,21 @@ gcell edges. Area is cells and macros, with the utilization of the core.
      - not run
      - 5e: 2.28 (55%), die 2,544 x 1,696
      - ``place-5.rst``
+   * - cts-2
+     - clock stage with root gates at the centre, on place-4 and 5a
+     - -1.029 / -0.507 (place-4, after repair)
+     -
+     - +0.050 (fast)
+     -
+     - not run
+     - place-4: 59%
+     - ``cts-2.rst``
+   * - route-2
+     - stock tree of cts-1 on place-5e, route with antenna repair, final stage
+     - flow view -1.96 / -0.06 (extracted)
+     - flow view -59.4
+     - -0.84 / -0.49 (fast)
+     - 0
+     - 0 (router)
+     - 2.55 (61%)
+     - ``route-2.rst``

@@ -282,17 +282,64 @@ ends over the limit. The leaf trees there also break the clock slew limit.
    cts_timing.rpt: slow pix_clk setup -0.593 ns, mem_clk setup 0.05 ns,
    hold 0.05 ns at both; 1,243 hold buffers; 59% utilization
 
+On place-5e, the committed floorplan
+------------------------------------
+
+Three runs of the stage on ``build/flow5e/3_place.odb`` (4 threads each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - ``pix_clk`` late arrival, slow (ns)
+     - pix setup after repair (ns)
+     - Stage (s)
+   * - ``build/cts5e``
+     - the stage as above
+     - 2.625 to 3.046, spread 0.421
+     - -1.221
+     -
+   * - ``build/cts5f``
+     - root gates enabled from a port stay with their registers (DR-18),
+       one clone for each region, behind a free branch
+     - 2.742 to 3.063, spread 0.320
+     - -0.975
+     - 576
+   * - ``build/cts5g``
+     - as 5f, with the padding of those gates above them
+     - 2.785 to 3.063, spread 0.278
+     - -0.330
+     - 466
+
+Only ``u_gate_video`` (10 gates after cloning) and ``u_gate_video_in`` (1)
+have an enable that an input port reaches through logic alone; the stage
+finds them by a fan-in query from each root gate's enable. In 5f the clones
+were clocked after two buffers of their free branch (0.84 ns), with the
+branch's padding below them, so the enable from ``vin_valid`` still missed
+by 0.97 ns at the farthest clone. With the padding above them (5g) the
+clones are clocked later and the miss is 0.33 ns, the wire from the enable
+logic to the farthest clone.
+
+The deepest region before padding is the fetch branch's (3.02 ns in 5f),
+whose unpacker registers now sit in the channel rows at the north of the
+array, 700 um from the centre. Every other branch is padded up to it, so the
+insertion is set by that one region and ends 0.06 ns over the limit with
+placement parasitics.
+
 Open
 ----
 
-- ``pix_clk`` insertion is 2.89 ns, under the limit but above the aim of
-  2.7 ns. On the new floorplan it is over the limit, and 48 register clock
-  pins are over the slew limit.
-- Root gate enables miss setup by up to 1.03 ns (above), and the clones'
-  enable nets were not repaired for slew before timing repair.
+- ``pix_clk`` insertion is 2.89 ns on place-4, under the limit but above
+  the aim of 2.7 ns. On place-5a and 5e it is 3.06 to 3.09 ns, over the
+  limit, set by the fetch branch's region at the north of the array; on 5a
+  48 register clock pins were over the slew limit.
+- Root gate enables missed setup by up to 1.03 ns on place-4. On place-5e
+  the gates fed from ``vin_valid`` stay with their registers and miss by
+  0.33 ns after the tree; the stage now runs ``repair_design`` before timing
+  repair, for the clones' enable nets.
 - Every figure here is from placement parasitics. The tree has not been
   routed, extracted or signed off, and the clones have not been through the
   equivalence check.
 - The tree builder used ``sg13g2_buf_16`` for every buffer, which makes the
   free region trees (4.71 mW in idle) dearer than they need be.
-- The stage's stamp in ``flow/flow.mk`` does not list ``flow/clock_tree.tcl``.

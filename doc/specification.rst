@@ -1228,28 +1228,61 @@ The farthest ``pix_clk`` sinks lie about 2.2 mm of tree from the clock pin
    * - skew between launching and capturing registers, at most
      - 0.6
 
-The clock tree script builds each clock's trunk itself: a chain of
-``sg13g2_buf_16`` from the port to the centroid of the domain's register
-clock pins, one stage every 500 um at most and at least two (one beside the
-pin, one at the centre). For ``pix_clk`` that is 532 um from the pin on the
-south edge to (1269.6, 513.6) um, and for ``mem_clk`` 439 um from the north
-edge to (257.7, 1262.4) um (run cts-1). The tree builder then starts at the
-trunk's last net and runs through the root gates and the leaf gates, so that
-every gated branch hangs below one root and its latency balancer pads the
-shallow branches. The root gates stay beside their units instead of at the
-centre: ``sg13g2_slgcp_1`` is the kit's only clock gate with a test pin, and
-its output cannot drive a wire out to a region (a first run with the gates at
-the centre gave a slew of 1.05 ns at ``u_gate_table``). A run with the trunk
-continued by a scripted branch to each region's centroid gave taps that the
-tree builder could not balance against each other, with 2.1 ns of skew.
+Each domain's tree is built by the clock stage's own script
+(``flow/clock_tree.tcl``), level by level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Where
+   * - trunk
+     - ``sg13g2_buf_16``, a stage every 500 um at most
+     - from the port to the centre of the domain's tree
+   * - root gate
+     - ``sg13g2_slgcp_1``, followed at once by an ``sg13g2_buf_16``
+     - at the centre
+   * - branch
+     - 1 to 4 ``sg13g2_buf_16``
+     - from the centre to each region of the gate's registers, at most
+       500 um across and at most eight for each gate
+   * - region tree
+     - tree builder, 2 or 3 levels
+     - over the region
+   * - leaf gate
+     - ``sg13g2_slgcp_1``, or an ``sg13g2_buf_2`` stand-in for registers
+       with no leaf gate
+     - centroid of at most 32 registers
+   * - leaf tree
+     - tree builder, 2 levels of fanout 8
+     - over those registers
+
+The centre is the point with the shortest path from the port to the
+farthest element. The free-running registers and the SRAM clock pins hang on
+a branch of their own, behind a stand-in for the root gate, so that every
+register passes the same number of levels and no register is behind more
+than two gating levels. Leaf gates with more than 32 registers are cloned in
+the netlist, with the same enable and test inputs, and split by location
+(cts-2 gives the reason for 32 rather than 64). After the leaf trees are
+built, the script measures each region's latest register at the slow corner
+and pads the short regions and branches with delay cells on the gated side
+of their root gate, up to the latest branch of the domain, so that nothing
+but the trunk and the stand-ins runs free in idle.
+
+Two root gates take ``vin_valid`` into their enable (``u_gate_video_in`` and
+``u_gate_video``). At the centre they would be clocked about 2 ns before the
+registers' mean arrival, which the port budget counts from (DR-18). They
+stay with their registers instead, one clone of ``u_gate_video`` for each of
+its regions, each behind a free branch from the trunk with the padding above
+the gate. The script finds these gates by a fan-in query from each root
+gate's enable.
 
 The insertion and skew script (``make clock-insertion``) measures every
-``pix_clk`` sink. Its figures on the routed design are in the runs table; on
-the tree of run cts-1 with placement parasitics they are 3.86 to 4.65 ns at
-the slow corner (skew 0.79 ns) and 1.90 to 2.24 ns at the fast corner. The
-deepest branch has three gating levels (root gate, leaf gate, and the H-tree
-of a leaf gate that clocks a whole table bank), about 3.2 ns before padding,
-so the 3.0 ns cap is missed and stands in signoff/pending.
+``pix_clk`` sink, gated, free-running and macro clock pins alike. With
+placement parasitics on place-5e the tree gives 2.79 to 3.06 ns at the slow
+corner (run cts-2), set by the fetch branch's region at the north of the
+array; the routed figures are in the runs table.
 
 Current-path stages
 ~~~~~~~~~~~~~~~~~~~

@@ -73,8 +73,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 remove_fillers
-route_adjustments
-global_route -start_incremental -congestion_iterations 30 -allow_congestion
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02 -max_utilization 75 -repair_tns $::env(FLOW_TNS_PERCENT)
 repair_timing -hold -hold_margin 0.03 -max_utilization 80
@@ -89,10 +87,18 @@ foreach inst [$block getInsts] {
 }
 set rerouted [destroy_wires [signal_nets $changed]]
 utl::info FLW 40 "ECO: [llength $changed] cells new, resized or moved, $rerouted nets to reroute."
-global_route -end_incremental
 
-# Diodes where the routed wires still break the antenna ratio
-repair_antennas -iterations 3 -ratio_margin 10
+# New guides for every net from a full global route, since the router keeps
+# no routes from an earlier session and an incremental reroute stalls on any
+# overflow
+route_adjustments
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/eco_congestion.rpt
+
+# Diodes where the routed wires still break the antenna ratio, on a global
+# route without overflow
+if {![file exists $build/eco_congestion.rpt] || ![regexp -line {^violation type:} [read [open $build/eco_congestion.rpt]]]} {
+  repair_antennas -iterations 3 -ratio_margin 10
+}
 
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect

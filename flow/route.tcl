@@ -17,28 +17,38 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# The route must end without overflow: the incremental reroutes of repair
-# and antenna repair otherwise spend their time in maze routing around it
-# (route-2's first start, 268 edges, did not end in 20 minutes).
-route_adjustments
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/route_congestion.rpt -verbose
+# Incremental reroutes spend their time in FastRoute's maze routing whenever
+# any edge overflows (route-2's first start and route-3's, 268 and 1 edges,
+# ran for over 10 minutes each), so the stage routes in full again after the
+# repairs, and repairs antennas only on a route without overflow.
+proc overflow_edges {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}
 
-# Electrical and timing repair with the global route's parasitics. The
-# router holds its routes in this session and reroutes only what changes.
+route_adjustments
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/route_congestion_first.rpt -verbose
+
+# Electrical and timing repair with the global route's parasitics
 estimate_parasitics -global_routing
 repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -max_utilization 75 -repair_tns $::env(FLOW_TNS_PERCENT)
 repair_timing -hold -hold_margin 0.05 -max_utilization 80
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/route_congestion.rpt -verbose
 
 # Diodes on the nets that the global route leaves over the antenna ratio
-repair_antennas -iterations 3 -ratio_margin 10
+set overflow [overflow_edges $build/route_congestion.rpt]
+if {$overflow == 0} {
+  repair_antennas -iterations 3 -ratio_margin 10
+} else {
+  utl::warn FLW 50 "Antenna repair skipped: the global route leaves $overflow overflowing edges."
+}
 write_guides $build/route.guide
 
 estimate_parasitics -global_routing

@@ -181,3 +181,12 @@ gcell edges. Area is cells and macros, with the utilization of the core.
      - 0 (router)
      - 2.55 (61%)
      - ``route-2.rst``
+   * - signoff-2
+     - whole sign-off on route-2, both modes, three corners
+     - func -2.57 / see record
+     - func -84.1
+     - -0.99 (slow), both modes
+     -
+     - 0 (862 rules), routing and LVS clean
+     - 2.55 (61%)
+     - ``signoff-2.rst``

@@ -9,47 +9,49 @@ chroma, 96 bits per eight pixels) in an external frame store, written and read
 over two AXI4 masters at 166 MHz. The block is one flat level with ten
 256x48 line-buffer macros and two 256x64 even-line macros (`TAPS` = 4).
 
-![Routed layout](runs/route-1.png)
+![Routed layout](runs/route-2.png)
 
-The routed layout of run route-1, cells coloured by unit: the line-buffer
-array in the north with a wiring corridor between its two columns, the read
-and write paths with their FIFOs in the north-west, the encoder above its two
-macros on the south edge, the decoders, filter and converter in the band
-south of the array, and the overdrive table and interpolation along the east
-edge.
+The routed layout of run route-2 on the frozen outline of 2,544 x 1,696 um,
+cells coloured by unit: the line-buffer array in the north with rows for its
+capture and driver cells in the pin channels and the corridor between its two
+columns, the read and write paths with their FIFOs in the north-west, the
+encoder above its two macros on the south edge with the south pins in the gap
+between them, the decoders, filter and converter in the band south of the
+array, and the overdrive table and interpolation along the east edge.
 
 ## Targets and results
 
-Each figure names the run that made it; runs/ has the records.
+Each figure names the run that made it; runs/ has the records. Run route-2 is
+the frozen outline routed with the first pass's clock tree; cts-2 is the
+planned clock tree, measured with placement parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| sustained rate, full load | 2.0 pixels a clock | 2.000 | function-2 (bench `full_load`) |
-| latency, input to output | at most 6 cycles | 6 | function-2 |
-| bench runs against the model | all pass | 9 of 9 | function-2 |
-| line and branch coverage | 90% each | 99.3% and 98.3% | function-2 |
-| mutants caught, all modules / control | 85% / 70% | 86.7% / 95% | function-2 |
+| sustained rate, full load | 2.0 pixels a clock | 2.000 | function-3 (bench `full_load`) |
+| latency, input to output | at most 6 cycles | 6 | function-3 |
+| bench runs against the model | all pass | 9 of 9, with the overdrive rule checked over the frame | function-3 |
+| line and branch coverage | 90% each | 99.3% and 98.5% | function-3 |
+| mutants caught, all modules / control | 85% / 70% | 90.0% / 95% (27 of 30, 19 of 20) | function-3 |
 | cells at synthesis (`TAPS` 4) | about 32,000 | 45,269, 41% over | synth-1 |
-| starting utilization | 52% | 52.0% on the frozen outline (place-4); 53.8% on the outline of route-1 | place-4, specification |
-| outline | 3:2 | 2,544 x 1,696 um, 4,314,624 um2 (frozen); route-1 on 2,505 x 1,670 um | |
-| setup slack, slow corner, `func` | not negative | -6.84 ns (453 endpoints, TNS -142 ns; worst a line macro's read enable with a 5.4 ns slew) | signoff-1 |
-| hold slack, all corners and modes | not negative | -0.42 ns in `func`, -2.10 ns in `shift` (across the FIFO synchronizers) | signoff-1 |
-| `pix_clk` insertion delay, slow corner | at most 3.0 ns | 4.03 to 5.04 ns | route-1 (`make clock-insertion`) |
-| `pix_clk` skew, slow corner | at most 0.6 ns | 1.01 ns (0.44 ns at the fast corner) | route-1 |
-| global route overflow | none before detailed routing | 2,258 edges, at the pin channels' outer ends | route-1 |
-| router violations | none | 496 after 16 rounds (441 Metal4 shorts at the first channel's ends); sign-off's checker 502 and 66 shorts | route-1, signoff-1 |
-| antenna | no violation | 632 nets over the ratio | signoff-1 |
-| DRC | no marker | not finished in this pass: five of the six parts of the kit's deck with its extra rules found 0 errors, the sixth was still running after 50 minutes | signoff-1 |
-| LVS | clean | 1 short (VDD, VSS and a line-buffer net, at the first channel's west end); pins and devices match | signoff-1 |
-| static IR drop, five feed points a rail | at most 1.6% at full-load power | 12.3 mV (1.03%) on VDD, 12.4 mV (1.04%) on VSS | signoff-1 |
-| full-load power | | 91.7 mW, of which 3.4 mW in the SRAMs (typical corner) | signoff-1 |
-| idle / partial-load standard-cell power | at most 15% / 45% of full load | 18.4% (16.31 mW, miss) / 43.1% (38.24 mW) of 88.77 mW | route-1 (`make workload-power`) |
-| line macro enable duty, full load | at most 30% | 19.17% (slots 0 and 1), 17.54% (slots 2 to 4); even-line banks 20.79% | route-1 (`make workload-power`) |
-| macros enabled in idle | none | none (0 enabled cycles) | route-1 (`make workload-power`) |
-| flops behind a clock gate | at least 90% | 98.12% (12,295 of 12,531) | route-1 (`make gating-share`) |
+| outline | 3:2, at most 4,314,624 um2 | 2,544 x 1,696 um, 4,314,624 um2 | place-5, signoff-2 (goals) |
+| global route overflow | none before detailed routing | 32 at placement; 0 after the tree | place-5, route-2 |
+| router violations | none | 0 | route-2 |
+| setup slack, slow corner, `func` | not negative | -2.57 ns (186 endpoints, TNS -84.1 ns; worst `vin_valid` into a root gate's enable and the current path) | signoff-2 |
+| hold slack, all corners and modes | not negative | -0.99 ns at the slow corner (478 endpoints, scan inputs of the current path) | signoff-2 |
+| `pix_clk` insertion delay, slow corner | at most 3.0 ns | 2.60 to 2.89 ns on place-4; 2.79 to 3.06 ns on place-5 (placement parasitics) | cts-2 |
+| `pix_clk` skew, slow corner | at most 0.6 ns | 0.29 ns on place-4; 0.28 ns on place-5 (placement parasitics) | cts-2 |
+| register clock slew, typical corner | at most 150 ps | 403 ps (30 pins, stock tree) | signoff-2 |
+| antenna | no violation | 31 nets | signoff-2 |
+| DRC, kit deck with its extra rules | no marker | 0 markers (862 rules, 91 minutes) | signoff-2 |
+| LVS | clean | clean | signoff-2 |
+| static IR drop, five feed points a rail | at most 1.6% at full-load power | 12.3 mV (1.03%) on VDD, 12.8 mV (1.06%) on VSS | signoff-2 |
+| full-load power | | 97.1 mW, of which 3.2 mW in the SRAMs (typical corner) | signoff-2 |
+| idle / partial-load standard-cell power | at most 15% / 45% of full load | 12.0% / 37.6% (9.76 and 30.64 of 81.58 mW, place-4, placement parasitics); 18.4% / 43.1% routed with the stock tree | cts-2; route-1 |
+| line macro enable duty, full load | at most 30% | 19.17%; none enabled in idle | cts-2 |
+| flops behind a clock gate | at least 90% | 98.12% (12,295 of 12,531) | cts-2 (`make gating-share`) |
 | scan shift through all eight chains | no mismatch | 0 mismatches, chains of 1,643 (pix) and 1,337/1,336 (mem) | route-1 (`make scan-shift`) |
 | control outputs known after reset (four-state) | none unknown | 0 of 16, synthesized and routed netlists | route-1 (`make fourstate`) |
-| sign-off | SIGNOFF PASS | not signed off: six checks fail (slack, electrical, clocks, antenna, routing, lvs) and DRC had not finished; 20 pass and 2 have nothing to judge, and all 72 gate-level bench runs pass; all misses in `signoff/pending` | signoff-1 |
+| sign-off | SIGNOFF PASS | not signed off: slack, electrical, clocks and antenna are open, record has no row yet; 22 checks pass, including DRC, LVS, routing, IR, equivalence and gate-level simulation | signoff-2 |
 
 ## Using it
 
@@ -67,11 +69,14 @@ runs `signoff --early` on the placed database.
 `make signoff` rebuilds every result from a clean checkout: the flow to GDS
 and the hand-off views (`make views`: GDS, abstract LEF, Liberty at both
 corners, netlist, SPEF and SDC in `build/flow`), the whole sign-off run in both
-modes, and the project's own checks with their failing-input runs. The flow
-alone takes about three hours on this machine. Other targets: `make vectors`,
-`make bench`, `make synth`, `make place`, `make cts`, `make route`, `make gds`,
-and each own check (`make scan-shift`, `fourstate`, `workload-power`,
-`gating-share`, `clock-insertion`).
+modes, and the project's own checks with their failing-input runs. In this
+pass placement took 7 minutes (4 threads, place-5), the clock stage 8 to 10
+minutes (cts-2), routing 62 minutes (6 threads, route-2) and the final stage
+2 minutes; the whole sign-off took 93 minutes at four jobs (signoff-2).
+Other targets: `make vectors`, `make bench`, `make synth`, `make place`,
+`make cts`, `make route`, `make eco`, `make gds`, and each own check
+(`make scan-shift`, `fourstate`, `workload-power`, `gating-share`,
+`clock-insertion`, `integration-check`).
 
 The project needs these installed tools: `signoff` (the sign-off command,
 which judges what the project builds), Yosys with `read_slang`, OpenROAD,
@@ -98,48 +103,38 @@ proof (`formal/line_buffer.sby`), Python 3, and the IHP SG13G2 kit in
 ## Status
 
 The RTL is frozen at the sources of commit 78a3053 (specification, RTL
-freeze). The first full pass went from the placed design to a routed database
-and its GDS on the outline of 2,505 x 1,670 um (runs place-3, cts-1 and
-route-1), and the whole sign-off command ran on it in both modes at the slow,
-typical and fast corners (signoff-1). It is not signed off: every miss stands
-in `signoff/pending` with its figure. The outline fixed at the freeze is
-2,544 x 1,696 um (4,314,624 um2), which gives 52% at the start of global
-placement; CI builds it through placement (place-4), and its clock tree,
-routing and sign-off are the next pass.
+freeze). On the frozen outline the floorplan keeps one row in three in the
+line array's pin channels and corridor and turns the SRAMs' Metal4 supply
+pins into routing obstructions (place-5), which took the global route from
+2,198 overflowing edges to 32 and let the detailed route end clean
+(route-2). The whole sign-off on route-2 (signoff-2) passes DRC with the
+kit's extra rules, LVS, routing, IR and 18 other checks. The clock stage
+now builds the planned trees with the root gates at the centre (cts-2). It
+is not signed off: every miss stands in `signoff/pending` with its figure.
 
-What the next pass has to change, from the reports of this one:
+What is open, from the reports of this pass:
 
-- The pin channels and the corridor have no rows, so the nets from the line
-  macros cross up to 700 um with no room for a buffer: the macros' data
-  outputs drive up to 472 fF against 64 fF, and a read enable arrives with a
-  slew of 5.4 ns, which is the worst setup path. A band of rows along the
-  corridor's middle would take repeaters.
-- The outer ends of the first pin channel overflow in the global route and
-  hold 496 router violations, most of them Metal4 shorts to the macros'
-  supply pins.
-- The clock tree misses both caps (DR-11): three gating levels, and an
-  H-tree below a leaf gate that clocks a whole table bank, put the deepest
-  branch at about 3.2 ns before the tree builder pads the others to it.
-- Antenna repair is left out of the routing stage, since each round re-routes
-  through the congested channel ends; 632 nets break the rule.
-- Hold misses in `shift` across the FIFO synchronizers, where both clocks come
-  from the tester and their trees differ by up to 2.3 ns, and in `func` at the
-  line macros' address and the unpacker's scan inputs.
-
-Known weaknesses that stay:
-
-- The cell count is 45,269 against the planned 32,000 (runs/synth-1). Most of
-  the excess is FIFO and table storage in flops that the plan did not count.
-- The root gates sit beside their units, not at the centre of the tree as
-  planned, because the kit's only scan clock gate cannot drive a wire out to a
-  region (runs/cts-1).
-- The bench accepts either the overdriven or the passed-through pair, cycle by
-  cycle, in the frames whose outcome depends on AXI timing (late fetch, a
-  reset of the mem domain). It does not check that such a frame, once passed
-  through, stays passed through.
-- Four mutants over all modules and one of the control draw survive; two are
-  equivalent and three change nothing at the ports (runs/function-2).
+- Setup and hold. route-2 has no repair after the route, so the stock
+  tree's hold misses between branches and the enable of the root gate fed
+  from `vin_valid` (DR-18) remain. The routing stage now repairs on the
+  global route; its incremental reroutes stalled whenever an edge
+  overflowed (runs/route-2, runs/cts-2), so it routes in full again after
+  the repair.
+- `pix_clk` insertion is 3.06 ns with placement parasitics on place-5,
+  0.06 ns over the cap, set by one region of the fetch branch at the north
+  of the array (runs/cts-2); splitting leaf gates by span made it worse
+  (3.13 ns).
+- Clock slew and electrical limits at the line macros' data inputs, and 31
+  antenna nets, on route-2.
+- The cell count is 45,269 against the planned 32,000 (runs/synth-1). Most
+  of the excess is FIFO and table storage in flops that the plan did not
+  count.
+- Three mutants over all modules and one of the control draw survive; each
+  is argued equivalent at the ports in runs/function-3. At small frame
+  heights, priming can read the last reference line while its write is
+  still in flight (runs/function-3), which the interface calls free.
 - `axi_rlast` is not used: the read master counts beats.
-- The project's checks ran on route-1 one by one, not through `make signoff`,
-  which has not been run from a clean checkout in this pass.
-
+- `make signoff` has not been run from a clean checkout in this pass; the
+  stages ran one by one (runs/route-2, signoff-2). The sign-off's new
+  `record` check wants a row in `runs/signoff.csv` from a run with
+  `--record`.

@@ -190,3 +190,12 @@ gcell edges. Area is cells and macros, with the utilization of the core.
      - 0 (862 rules), routing and LVS clean
      - 2.55 (61%)
      - ``signoff-2.rst``
+   * - route-3
+     - cts-2 trees on place-5e, route with repair at the global route, final stage, sign-off of layout and timing
+     - -4.37 / +0.15 (sign-off, slow)
+     - -33.9
+     - -0.16 (slow), -0.07 (fast)
+     - 98 after repair (first route 1)
+     - 0 (router)
+     - 2.51 (60%)
+     - ``route-3.rst``

@@ -66,6 +66,13 @@ and the project's checks on the routed netlist and SPEF:
    * - fanout over 8
      - 8 pins
      - none
+   * - register clock slew, typical
+     - 30 pins, 403 ps
+     - 21 pins, 254 ps
+   * - port skew, ``pix_clk``, slow
+     - 0.56 ns, 2 of 162 port registers
+     - 0.66 ns, 29 of 162 (``vout_data`` behind the clones of
+       ``u_gate_video``)
    * - antenna nets
      - 31
      - 490 (repair skipped)

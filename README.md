@@ -36,20 +36,20 @@ planned clock tree, measured with placement parasitics.
 | outline | 3:2, at most 4,314,624 um2 | 2,544 x 1,696 um, 4,314,624 um2 | place-5, signoff-2 (goals) |
 | global route overflow | none before detailed routing | 32 at placement; 0 after the tree | place-5, route-2 |
 | router violations | none | 0 | route-2 |
-| setup slack, slow corner, `func` | not negative | -2.57 ns (186 endpoints, TNS -84.1 ns; worst `vin_valid` into a root gate's enable and the current path) | signoff-2 |
-| hold slack, all corners and modes | not negative | -0.99 ns at the slow corner (478 endpoints, scan inputs of the current path) | signoff-2 |
-| `pix_clk` insertion delay, slow corner | at most 3.0 ns | 2.60 to 2.89 ns on place-4; 2.79 to 3.06 ns on place-5 (placement parasitics) | cts-2 |
-| `pix_clk` skew, slow corner | at most 0.6 ns | 0.29 ns on place-4; 0.28 ns on place-5 (placement parasitics) | cts-2 |
-| register clock slew, typical corner | at most 150 ps | 403 ps (30 pins, stock tree) | signoff-2 |
-| antenna | no violation | 31 nets | signoff-2 |
+| setup slack, slow corner, `func` | not negative | -4.37 ns (37 endpoints, TNS -33.9 ns; the interpolation to `vout_data` through two weak buffers, no ECO); route-2: -2.57 ns | route-3, signoff-2 |
+| hold slack, all corners and modes | not negative | -0.16 ns at the slow corner (7 endpoints), -0.07 ns at the fast corner (22); route-2: -0.99 ns | route-3, signoff-2 |
+| `pix_clk` insertion delay, slow corner | at most 3.0 ns | 2.51 to 3.83 ns (SPEF); 2.79 to 3.06 ns with placement parasitics | route-3 (`make clock-insertion`), cts-2 |
+| `pix_clk` skew, slow corner | at most 0.6 ns | 1.32 ns (SPEF; 0.67 ns at the fast corner); 0.28 ns with placement parasitics | route-3, cts-2 |
+| register clock slew, typical corner | at most 150 ps | 254 ps (21 pins) | route-3 |
+| antenna | no violation | 490 nets (repair skipped on a route with overflow); route-2: 31 nets | route-3, signoff-2 |
 | DRC, kit deck with its extra rules | no marker | 0 markers (862 rules, 91 minutes) | signoff-2 |
 | LVS | clean | clean | signoff-2 |
 | static IR drop, five feed points a rail | at most 1.6% at full-load power | 12.3 mV (1.03%) on VDD, 12.8 mV (1.06%) on VSS | signoff-2 |
 | full-load power | | 97.1 mW, of which 3.2 mW in the SRAMs (typical corner) | signoff-2 |
-| idle / partial-load standard-cell power | at most 15% / 45% of full load | 12.0% / 37.6% (9.76 and 30.64 of 81.58 mW, place-4, placement parasitics); 18.4% / 43.1% routed with the stock tree | cts-2; route-1 |
-| line macro enable duty, full load | at most 30% | 19.17%; none enabled in idle | cts-2 |
-| flops behind a clock gate | at least 90% | 98.12% (12,295 of 12,531) | cts-2 (`make gating-share`) |
-| scan shift through all eight chains | no mismatch | 0 mismatches, chains of 1,643 (pix) and 1,337/1,336 (mem) | route-1 (`make scan-shift`) |
+| idle / partial-load standard-cell power | at most 15% / 45% of full load | 13.1% / 38.6% (11.32 and 33.31 of 86.31 mW, routed, SPEF, typical) | route-3 (`make workload-power`) |
+| line macro enable duty, full load | at most 30% | 19.17% (even-line banks 20.79%); none enabled in idle | route-3 |
+| flops behind a clock gate | at least 90% | 98.12% (12,295 of 12,531) | route-3 (`make gating-share`) |
+| scan shift through all eight chains | no mismatch | 0 mismatches, chains of 1,643 (pix) and 1,337/1,336 (mem) | route-3 (`make scan-shift`) |
 | control outputs known after reset (four-state) | none unknown | 0 of 16, synthesized and routed netlists | route-1 (`make fourstate`) |
 | sign-off | SIGNOFF PASS | not signed off: slack, electrical, clocks and antenna are open, record has no row yet; 22 checks pass, including DRC, LVS, routing, IR, equivalence and gate-level simulation | signoff-2 |
 
@@ -109,23 +109,28 @@ pins into routing obstructions (place-5), which took the global route from
 2,198 overflowing edges to 32 and let the detailed route end clean
 (route-2). The whole sign-off on route-2 (signoff-2) passes DRC with the
 kit's extra rules, LVS, routing, IR and 18 other checks. The clock stage
-now builds the planned trees with the root gates at the centre (cts-2). It
+builds the planned trees with the root gates at the centre (cts-2); routed
+in route-3, they meet both power ratios and bring hold to within 0.16 ns. It
 is not signed off: every miss stands in `signoff/pending` with its figure.
 
 What is open, from the reports of this pass:
 
-- Setup and hold. route-2 has no repair after the route, so the stock
-  tree's hold misses between branches and the enable of the root gate fed
-  from `vin_valid` (DR-18) remain. The routing stage now repairs on the
-  global route; its incremental reroutes stalled whenever an edge
-  overflowed (runs/route-2, runs/cts-2), so it routes in full again after
-  the repair.
-- `pix_clk` insertion is 3.06 ns with placement parasitics on place-5,
-  0.06 ns over the cap, set by one region of the fetch branch at the north
-  of the array (runs/cts-2); splitting leaf gates by span made it worse
-  (3.13 ns).
-- Clock slew and electrical limits at the line macros' data inputs, and 31
-  antenna nets, on route-2.
+- No ECO has run to its end on a routed database, so route-3 keeps a
+  setup miss of 4.37 ns on two weak buffers of a rerouted net, slew and
+  capacitance misses, and 490 antenna nets. Incremental reroutes stall in
+  the global router's maze routing whenever an edge overflows (runs/route-2,
+  runs/route-3), so the routing and ECO stages now route in full after each
+  repair, and skip antenna repair when the route still overflows.
+- The cts-2 trees add enough wiring to the second pin channel that the
+  global route no longer ends clean (98 edges after repair in route-3).
+- `pix_clk` insertion is 3.83 ns and skew 1.32 ns routed (runs/route-3),
+  set by the unpacker's leaf trees in the congested channel rows; with
+  placement parasitics the tree gave 3.06 ns (runs/cts-2). Splitting leaf
+  gates by span made it worse (3.13 ns).
+- Global placement of the table region can scatter an interpolator's cells
+  when its divergence goes undetected (place-5 trial 5c, and a CI run of
+  this pass that started timing repair at -18.6 ns). Place-5e detected the
+  divergence and reverted to a snapshot.
 - The cell count is 45,269 against the planned 32,000 (runs/synth-1). Most
   of the excess is FIFO and table storage in flops that the plan did not
   count.
@@ -135,6 +140,6 @@ What is open, from the reports of this pass:
   still in flight (runs/function-3), which the interface calls free.
 - `axi_rlast` is not used: the read master counts beats.
 - `make signoff` has not been run from a clean checkout in this pass; the
-  stages ran one by one (runs/route-2, signoff-2). The sign-off's new
+  stages ran one by one (runs/route-2, route-3, signoff-2). The sign-off's
   `record` check wants a row in `runs/signoff.csv` from a run with
   `--record`.

@@ -12,19 +12,17 @@ create_clock -name mem_clk -period $mem_period [get_ports mem_clk]
 set_clock_uncertainty -setup 0.18 [get_clocks mem_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks mem_clk]
 
-# test_mode only selects the reset synchronizers' bypass, which carries the
-# reset ports while the tester holds them inactive, so every view times it
-# low. Sign-off holds scan_en at its functional value and times shift in its
-# own mode. The flow leaves scan_en free, so that the shift paths get hold
-# repair with the functional clocks.
-set_case_analysis 0 [get_ports test_mode]
+# Sign-off holds scan_en and test_mode at their functional values and times
+# shift in its own mode. The flow leaves them free, so that the shift paths
+# get hold repair with the functional clocks.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
 } else {
-  # In the flow view only: scan_en changes only in shift, whose 40 ns setup
-  # the shift mode times. At the functional period it is no real path, and
-  # timing repair would spend itself on 12,500 scan enables.
-  set_false_path -setup -from [get_ports scan_en]
+  # In the flow view only: scan_en and test_mode change only in shift, whose
+  # 40 ns setup the shift mode times. At the functional period they are no
+  # real path, and timing repair would spend itself on 12,500 scan enables.
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
 }
 
 # Drivers and loads
@@ -118,15 +116,23 @@ set_false_path -hold -from $pix_storage -to [get_clocks mem_clk]
 set_false_path -hold -from $mem_storage -to [get_clocks pix_clk]
 
 # Resets are asynchronous and released through a synchronizer in their own
-# domain, so the ports need only a delay bound and no hold check.
+# domain, so the ports need only a delay bound and no hold check. The flow
+# view, where test_mode is free and a port reaches every flop through the
+# bypass that the tester holds static, repairs nothing from them.
 set resets [get_ports {pix_rst_n mem_rst_n}]
-set_max_delay 6.0 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set_max_delay 6.0 -ignore_clock_latency -from $resets
+  set_false_path -hold -from $resets
+} else {
+  set_false_path -from $resets
+}
 
-# With scan_en free in the flow, it reaches the mem domain from a launch on
-# pix_clk, which is a crossing. It gets the crossing bound instead of a hold
-# check.
+# With the test ports free in the flow, scan_en reaches the mem domain from
+# a launch on pix_clk, which is a crossing, and test_mode is static. Both get
+# the crossing bound instead of a hold check.
 if {![info exists ::env(SIGNOFF_MODE)]} {
   set_max_delay 6.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks mem_clk]
   set_false_path -hold -from [get_ports scan_en] -to [get_clocks mem_clk]
+  set_max_delay 6.0 -ignore_clock_latency -from [get_ports test_mode]
+  set_false_path -hold -from [get_ports test_mode]
 }

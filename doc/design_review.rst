@@ -176,7 +176,7 @@ estimates from the kit's LEF and Liberty files, not runs.
      - The east macro moves under the east end of the array and the south
        pins sit in the gap, within 190 um of the middle.
      - Floorplan check ``pins clear of macros`` in CI, seen to fail on
-       place-4 (20 pins); place-5.
+       place-4 (20 pins) and passing on place-5.
    * - DR-17
      - At a fifth of their row area, the pin channels cannot hold every
        capture register, tie cell and hold buffer that belongs beside the
@@ -196,7 +196,9 @@ estimates from the kit's LEF and Liberty files, not runs.
        branch that arrives about one level above the mean, not at the
        centre.
      - Sign-off func timing at slow, the ``u_gate_video`` gating check.
-       route-2 (stock tree) shows the miss: -1.54 ns after the tree.
+       The stock tree misses by 1.54 ns after the tree (route-2); with the
+       gates kept with their registers the miss after the tree is 0.33 ns
+       (cts-2), and it is not the worst path of route-3.
    * - DR-19
      - With 5% OCV a balanced tree already shows about 0.27 ns of skew, and
        a leaf gate adds about 0.3 ns to its sinks that ungated sinks of the
@@ -204,14 +206,16 @@ estimates from the kit's LEF and Liberty files, not runs.
      - high
      - The skew script states how derates and common-path credit count;
        ungated groups get a stage matched to the leaf gate.
-     - ``make clock-insertion``, per branch, slow and fast.
+     - ``make clock-insertion``, slow and fast. Not met: route-3 gives a
+       skew of 1.32 ns at the slow corner, listed in signoff/pending.
    * - DR-20
      - The longest ``pix_clk`` path is about 2.9 mm, so insertion reaches
        about 2.9 ns against the 3.0 ns cap.
      - medium
      - Root gates at the centre of the sinks' box, a straight trunk from the
        south gap.
-     - ``make clock-insertion`` after the tree and after routing.
+     - ``make clock-insertion`` after the tree (3.06 ns, cts-2) and after
+       routing (3.83 ns, route-3). Not met, listed in signoff/pending.
    * - DR-21
      - The SRAMs' input hold is 0.85 to 1.03 ns at the slow corner, so with
        the macro clocks on a free branch every address and data input needs
@@ -219,7 +223,9 @@ estimates from the kit's LEF and Liberty files, not runs.
      - medium
      - Each macro's clock hangs on the same leaf cluster as its address and
        data registers.
-     - Sign-off hold on the macro pins at both corners; hold buffer count.
+     - Sign-off hold on the macro pins at both corners. Not built: the
+       macro clock pins stay on the free branch. route-3's hold misses
+       (0.16 ns) are at scan inputs, not at the macros.
    * - DR-22
      - Skew between branches of up to 0.6 ns exceeds a flop's clock-to-output
        (0.38 ns), so direct transfers between branches need hold repair, and
@@ -227,14 +233,17 @@ estimates from the kit's LEF and Liberty files, not runs.
      - medium
      - Pad with buffers and wire like the long branches; units that exchange
        much data share a branch.
-     - Sign-off hold at both corners; hold buffer count after the tree.
+     - Sign-off hold at both corners: route-3 -0.16 ns (slow), -0.07 ns
+       (fast), against -0.99 ns with the stock tree (signoff-2). Padding
+       still uses delay cells.
    * - DR-23
      - A leaf ``sg13g2_slgcp_1`` driving eight loads reaches the 150 ps clock
        slew limit at the typical corner before wire is added.
      - medium
      - Leaf gates drive at most about 25 fF or a buffer beside them; a root
        gate and its buffer abut.
-     - Sign-off clocks and electrical checks.
+     - Sign-off clocks check: 21 register clock pins up to 254 ps in
+       route-3, listed in signoff/pending.
    * - DR-24
      - Signals cross the line array vertically only through the corridor and
        its outer sides, since Metal1 to Metal4 are closed over a macro and
@@ -242,7 +251,9 @@ estimates from the kit's LEF and Liberty files, not runs.
      - medium
      - Channel and corridor rows carry the capture and driver cells; the
        supply pins become routing obstructions.
-     - place-5 congestion map (Metal4 25%, overflow 32); detailed route.
+     - place-5 congestion map (Metal4 25%, overflow 32); route-2 routes
+       clean. With the cts-2 trees the second pin channel overflows again
+       (98 edges, route-3).
    * - DR-25
      - A closed root gate stops the logic that computes its own enable, and
        the wake-up term of each gate was not named.
@@ -263,7 +274,7 @@ estimates from the kit's LEF and Liberty files, not runs.
        root gate adds a level to every branch.
      - low
      - The trunk end splits into two buffers from the start.
-     - Sign-off electrical fanout on clock nets.
+     - Sign-off electrical fanout: no pin over 8 in route-3.
    * - DR-28
      - Chains stitched by place can end on a synchronizer's first stage, or
        far from ``scan_out``, and hops between branches need hold repair in
@@ -271,10 +282,12 @@ estimates from the kit's LEF and Liberty files, not runs.
      - low
      - No chain ends on a first stage (scan stage rule); shift hold repair in
        the flow with ``scan_en`` free.
-     - ``make scan-shift``; sign-off crossings and shift hold.
+     - ``make scan-shift`` (0 mismatches, route-3); sign-off crossings
+       (pass, route-3).
    * - DR-29
      - The SRAM pins sit on 64 phases of the 0.48 um Metal2 pitch, so few are
        on a track, and a crowded channel may leave a pin without access.
      - low
      - Channel rows at one in three leave room for off-track access.
-     - Detailed route with no pin-access error (route-2).
+     - Detailed routes of route-2 and route-3 end at 0 violations, and
+       the sign-off's routing check and LVS are clean on both.

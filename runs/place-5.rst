@@ -109,3 +109,19 @@ driver cells (brown and blue) beside the macro pins.
 .. image:: place-5.png
 
 .. image:: place-5-congestion.png
+
+Reproducing 5e
+--------------
+
+A CI run from a clean checkout at commit 8ed2c36, whose func SDC held
+``test_mode`` at 0 and bounded the reset ports in the flow view too, placed
+the same netlist differently from round 260 of global placement on. Its table
+region diverged without the placer noticing, as in 5c, and timing repair
+started at -18.6 ns with 4,247 violating endpoints. 5e had noticed the
+divergence of two regions and gone back to its snapshot of round 388. The
+flow view of the func SDC is now the one 5e was placed with (``test_mode``
+free, reset ports false paths), and only the sign-off view differs. Run
+``build/flow7`` (commit 1cfcc90, 4 threads) then repeats 5e round for round,
+reverts at round 388 and ends at the same +0.002 ns. The cause of the
+undetected divergence was not found; a placement made from other
+constraints or another thread count may meet it again.

@@ -575,8 +575,9 @@ The shift mode keeps the same bound on these paths and no hold check. With
 domain, so in shift a synchronizer's data input and the FIFO storage carry
 nothing that is captured. The reset ports are bounded by the same 6.0 ns from
 port to their synchronizers in the functional mode, and held inactive by
-case analysis in shift. ``test_mode`` is low in every functional view, since
-it only selects the reset bypass.
+case analysis in shift. Sign-off's functional mode holds ``test_mode`` and
+``scan_en`` low; the flow's view leaves them free, so that shift paths get
+hold repair.
 
 Resets of one domain
 --------------------

@@ -36,8 +36,10 @@ early: $(FLOW_BUILD)/3_place.odb
 signoff:
 	$(MAKE) -k signoff-run project-checks
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures
+SIGNOFF_FLAGS ?=
 signoff-run: vectors views
-	signoff run signoff/tcon_od.toml -j $(SIGNOFF_JOBS) --out build/signoff/full
+	signoff run signoff/tcon_od.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full
 
 project-checks: vectors $(FLOW_BUILD)/6_final.odb
 	$(MAKE) -k scan-shift fourstate workload-power gating-share clock-insertion \

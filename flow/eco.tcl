@@ -1,5 +1,6 @@
-# ECO on the routed database: repair with extracted parasitics, reroute only
-# what changed, then the router's leftover violations and antennas
+# ECO on the routed database: repair with extracted parasitics at sign-off's
+# RC corners, route again from the global route, then diodes where the
+# routed wires break the antenna ratio, and the router's last markers
 source flow/setup.tcl
 source flow/global_route.tcl
 read_db $build/5_route.odb
@@ -12,11 +13,28 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 typical
 
+# Sign-off times the slow corner with the kit flow's maximum RC and the fast
+# one with its minimum, each about 11% from nominal (the timing part of the
+# sign-off command's help). The repair sees the same: one nominal
+# extraction, scaled for each corner.
+set rc_scale {slow 1.11 fast 0.89}
 proc extract {name} {
-  global build platform
+  global build platform rc_scale
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/$name.spef
-  read_spef $build/$name.spef
+  set applied 1.0
+  foreach {corner scale} $rc_scale {
+    set factor [expr {$scale / $applied}]
+    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    set applied $scale
+    write_spef $build/${name}_$corner.spef
+  }
+  foreach {corner scale} $rc_scale {
+    read_spef -corner $corner $build/${name}_$corner.spef
+  }
+}
+
+proc stamp {what} {
+  utl::info FLW 42 "[clock format [clock seconds] -format %H:%M:%S] $what"
 }
 
 proc slack_report {title} {
@@ -36,20 +54,6 @@ proc slack_report {title} {
   close $report
 }
 
-# Signal nets of a set of instances
-proc signal_nets {insts} {
-  set nets {}
-  foreach inst $insts {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return [dict values $nets]
-}
-
 proc destroy_wires {nets} {
   set count 0
   foreach net $nets {
@@ -62,79 +66,61 @@ proc destroy_wires {nets} {
   return $count
 }
 
+proc signal_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 file delete $build/eco_timing.rpt
+stamp "extraction"
 extract eco_before
 slack_report "Routed database, extracted"
 
-# Timing and electrical repair. Legalization may shift neighbours of the new
-# and resized cells, so every cell that changed master or place is rerouted.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
+# Timing and electrical repair
+stamp "repair"
 remove_fillers
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.02 -max_utilization 75 -repair_tns $::env(FLOW_TNS_PERCENT)
 repair_timing -hold -hold_margin 0.03 -max_utilization 80
 detailed_placement
+check_placement -verbose
 
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    lappend changed $inst
-  }
-}
-set rerouted [destroy_wires [signal_nets $changed]]
-utl::info FLW 40 "ECO: [llength $changed] cells new, resized or moved, $rerouted nets to reroute."
-
-# New guides for every net from a full global route, since the router keeps
-# no routes from an earlier session and an incremental reroute stalls on any
-# overflow
+# The whole design is routed again from a new global route. A detailed route
+# over standing wires with new guides ran at a fifth of its first round in 30
+# minutes on route-3, and the incremental global reroute of the changed nets
+# alone had not ended after 13 minutes (FastRoute's maze routing, with the
+# route's 98 overflowing edges standing); a full detailed route takes 23
+# minutes there.
+stamp "[destroy_wires [signal_nets]] nets unrouted; global route"
 route_adjustments
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/eco_congestion.rpt
-
-# Diodes where the routed wires still break the antenna ratio, on a global
-# route without overflow
-if {![file exists $build/eco_congestion.rpt] || ![regexp -line {^violation type:} [read [open $build/eco_congestion.rpt]]]} {
-  repair_antennas -iterations 3 -ratio_margin 10
-}
-
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
-detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 10 -verbose 1
+stamp "detailed route"
+detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 15 -verbose 1
 
-# Nets in the router's leftover markers are ripped up and routed again
-proc marker_nets {report} {
-  set nets {}
-  if {![file exists $report]} {
-    return $nets
-  }
-  set file [open $report]
-  foreach line [split [read $file] \n] {
-    foreach {match name} [regexp -all -inline {net:([^ ]+)} $line] {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set nets $name $net
-      }
-    }
-  }
-  close $file
-  return [dict values $nets]
-}
-
+# Diodes where the routed wires break the antenna ratio, with room made
+# among the fill cells, then the router on what changed
 for {set round 1} {$round <= 2} {incr round} {
-  set nets [marker_nets $build/eco_drc.rpt]
-  if {![llength $nets]} {
+  stamp "antenna round $round"
+  if {[check_antennas] == 0} {
     break
   }
-  utl::info FLW 41 "ECO round $round: [llength $nets] nets in router markers rerouted."
-  destroy_wires $nets
-  detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 10 -verbose 1
+  remove_fillers
+  repair_antennas -iterations 1 -ratio_margin 10 -allow_congestion
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+  global_connect
+  detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 15 -verbose 1
 }
 
 check_antennas -report_file $build/eco_antenna.rpt
 write_db $build/5_eco.odb
-
+stamp "extraction"
 extract eco_after
 slack_report "After the ECO, extracted"
+stamp "done"

@@ -2,6 +2,9 @@
 
 FLOW_BUILD ?= build/flow
 FLOW_THREADS ?= 4
+# The clock, routing, ECO and final stages run at a count of their own,
+# pinned like the placement's so that a run repeats exactly
+FLOW_LATE_THREADS ?= 12
 FLOW_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_init -no_splash -exit
@@ -80,16 +83,16 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/2_pdn.odb $(FLOW_BUILD)/stamps/place.sh
 	klayout -b -r flow/congestion_map.py -rd def_file=$(FLOW_BUILD)/3_place.def -rd report=$(FLOW_BUILD)/place_congestion.rpt -rd png_file=$(FLOW_BUILD)/3_congestion.png
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/stamps/cts.sha
-	$(FLOW_RUN) $(OPENROAD) -log $(FLOW_BUILD)/cts.log flow/cts.tcl
+	$(FLOW_RUN) env FLOW_THREADS=$(FLOW_LATE_THREADS) $(OPENROAD) -log $(FLOW_BUILD)/cts.log flow/cts.tcl
 
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/stamps/route.sha
-	$(FLOW_RUN) $(OPENROAD) -log $(FLOW_BUILD)/route.log flow/route.tcl
+	$(FLOW_RUN) env FLOW_THREADS=$(FLOW_LATE_THREADS) $(OPENROAD) -log $(FLOW_BUILD)/route.log flow/route.tcl
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/stamps/eco.sha
-	$(FLOW_RUN) $(OPENROAD) -log $(FLOW_BUILD)/eco.log flow/eco.tcl
+	$(FLOW_RUN) env FLOW_THREADS=$(FLOW_LATE_THREADS) $(OPENROAD) -log $(FLOW_BUILD)/eco.log flow/eco.tcl
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/stamps/final.sha
-	$(FLOW_RUN) $(OPENROAD) -log $(FLOW_BUILD)/final.log flow/final.tcl
+	$(FLOW_RUN) env FLOW_THREADS=$(FLOW_LATE_THREADS) $(OPENROAD) -log $(FLOW_BUILD)/final.log flow/final.tcl
 	klayout -b -r flow/image.py -rd def_file=$(FLOW_BUILD)/6_final.def -rd png_file=$(FLOW_BUILD)/6_final.png
 
 # The GDS from the routed DEF, with the kit's cell and SRAM layouts. The

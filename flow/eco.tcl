@@ -1,8 +1,14 @@
-# ECO on the routed database: repair with extracted parasitics at sign-off's
-# RC corners, route again from the global route, then diodes where the
-# routed wires break the antenna ratio, and the router's last markers
+# ECO on the routed database: diodes where the routed wires break the
+# antenna ratio, and the detailed router on what changed. The timing of the
+# result is measured with extracted parasitics at sign-off's RC corners.
+#
+# No timing repair is made here. On route-3's database (runs/eco-1) a repair
+# at sign-off's RC corners followed by a full reroute, the only reroute that
+# ended, took setup from -4.415 to -6.605 ns: the new global route detoured
+# nets that the first had kept short (the path into vout_data[46] went from
+# 0.10 to 0.57 pF on one net). The incremental reroute of the changed nets
+# alone did not end in 13 minutes while the route's overflow stood.
 source flow/setup.tcl
-source flow/global_route.tcl
 read_db $build/5_route.odb
 set ::clock_tree_built 1
 read_sdc $sdc
@@ -13,10 +19,10 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 typical
 
-# Sign-off times the slow corner with the kit flow's maximum RC and the fast
-# one with its minimum, each about 11% from nominal (the timing part of the
-# sign-off command's help). The repair sees the same: one nominal
-# extraction, scaled for each corner.
+# Sign-off times the slow corner with the maximum RC of the kit flow's rules
+# and the fast one with the minimum, each about 11% from nominal (the timing
+# part of the sign-off command's help): one nominal extraction, scaled for
+# each corner.
 set rc_scale {slow 1.11 fast 0.89}
 proc extract {name} {
   global build platform rc_scale
@@ -54,58 +60,11 @@ proc slack_report {title} {
   close $report
 }
 
-proc destroy_wires {nets} {
-  set count 0
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr count
-    }
-  }
-  return $count
-}
-
-proc signal_nets {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial]} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-
 file delete $build/eco_timing.rpt
-stamp "extraction"
-extract eco_before
-slack_report "Routed database, extracted"
-
-# Timing and electrical repair
-stamp "repair"
-remove_fillers
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.02 -max_utilization 75 -repair_tns $::env(FLOW_TNS_PERCENT)
-repair_timing -hold -hold_margin 0.03 -max_utilization 80
-detailed_placement
-check_placement -verbose
-
-# The whole design is routed again from a new global route. A detailed route
-# over standing wires with new guides ran at a fifth of its first round in 30
-# minutes on route-3, and the incremental global reroute of the changed nets
-# alone had not ended after 13 minutes (FastRoute's maze routing, with the
-# route's 98 overflowing edges standing); a full detailed route takes 23
-# minutes there.
-stamp "[destroy_wires [signal_nets]] nets unrouted; global route"
-route_adjustments
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/eco_congestion.rpt
-filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
-global_connect
-stamp "detailed route"
-detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 15 -verbose 1
 
 # Diodes where the routed wires break the antenna ratio, with room made
-# among the fill cells, then the router on what changed
+# among the fill cells, then the router on what changed. On route-3's
+# database two rounds took 496 nets to 41 and then 10 (runs/eco-1).
 for {set round 1} {$round <= 2} {incr round} {
   stamp "antenna round $round"
   if {[check_antennas] == 0} {
@@ -121,6 +80,6 @@ for {set round 1} {$round <= 2} {incr round} {
 check_antennas -report_file $build/eco_antenna.rpt
 write_db $build/5_eco.odb
 stamp "extraction"
-extract eco_after
-slack_report "After the ECO, extracted"
+extract eco
+slack_report "After the ECO, extracted at sign-off's RC corners"
 stamp "done"

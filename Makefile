@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF_JOBS ?= 8
 export TMPDIR ?= /tmp
 
-.PHONY: all ci formal function early signoff signoff-run project-checks clean
+.PHONY: all ci formal function early signoff signoff-run project-checks integration-checks clean
 
 all: vectors bench
 
@@ -38,12 +38,23 @@ signoff:
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run's figures
 SIGNOFF_FLAGS ?=
+# then the worst drop at each supply feed point, grouped from its drop maps
+# for the integration notes (scripts/ir_by_feed.py judges nothing)
 signoff-run: vectors views
-	signoff run signoff/tcon_od.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full
+	signoff run signoff/tcon_od.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full; \
+	status=$$?; \
+	$(PYTHON) scripts/ir_by_feed.py build/signoff/full/ir signoff/tcon_od.toml > build/signoff/ir_by_feed.txt || status=1; \
+	exit $$status
 
-project-checks: vectors $(FLOW_BUILD)/6_final.odb
+project-checks: vectors views $(FLOW_BUILD)/6_final.odb
 	$(MAKE) -k scan-shift fourstate workload-power gating-share clock-insertion \
-	  scan-shift-mutant fourstate-mutant gating-share-mutant clock-insertion-mutant
+	  scan-shift-mutant fourstate-mutant gating-share-mutant clock-insertion-mutant \
+	  integration-checks
+
+# The damaged views are timed against the block results of the check, so the
+# two run one after the other
+integration-checks:
+	$(MAKE) integration-check; status=$$?; $(MAKE) integration-check-mutant || status=1; exit $$status
 
 clean:
 	rm -rf build/*

@@ -17,8 +17,12 @@ CLOCK_INSERTION = mkdir -p $(4) && CLOCK_ODB=$(1) CLOCK_SPEF=$(2) CLOCK_SPEF_FAS
 gating-share:
 	$(call GATING_SHARE,$(CLOCK_SCRIPTS_DB),$(GATING_OUT))
 
+# On the flow's final database the final SPEF is read unless another is
+# given: make signoff of release-1 measured the routed tree with placement
+# estimates (2.77 to 3.31 ns) where its SPEF gives 2.51 to 3.82 ns
+CLOCK_SPEF_DEFAULT = $(if $(ODB),$(SPEF),$(or $(SPEF),$(FLOW_BUILD)/6_final.spef))
 clock-insertion:
-	$(call CLOCK_INSERTION,$(CLOCK_SCRIPTS_DB),$(SPEF),$(SPEF_FAST),$(CLOCK_OUT))
+	$(call CLOCK_INSERTION,$(CLOCK_SCRIPTS_DB),$(CLOCK_SPEF_DEFAULT),$(SPEF_FAST),$(CLOCK_OUT))
 
 # Each mutant must fail on its own bar; a crash or a pass fails the target
 gating-share-mutant:

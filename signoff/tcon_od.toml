@@ -85,3 +85,17 @@ scheme = "reset"
 from = ["pix_rst_n", "mem_rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, release through each domain's own synchronizer"
+
+# Hand-off views committed as generated files (views/README.rst): each must
+# equal the one that make views has just rebuilt
+[[rebuilt]]
+committed = "views/tcon_od.lef"
+built = "build/flow/tcon_od.lef"
+
+[[rebuilt]]
+committed = "views/tcon_od_slow.lib"
+built = "build/flow/tcon_od_slow.lib"
+
+[[rebuilt]]
+committed = "views/tcon_od_fast.lib"
+built = "build/flow/tcon_od_fast.lib"

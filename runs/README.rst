@@ -199,3 +199,57 @@ gcell edges. Area is cells and macros, with the utilization of the core.
      - 0 (router)
      - 2.51 (60%)
      - ``route-3.rst``
+   * - cts-3
+     - clock stage of cts-2 with buffers for far clock loads, routed to the second global route (not adopted)
+     - -1.80 / +0.01 (second global route)
+     -
+     - -0.27 (slow), -0.37 (fast), global route
+     - 38 first, 135 edges second
+     - not run
+     -
+     - ``cts-3.rst``
+   * - eco-1
+     - ECO on route-3's routed database: incremental reroute (stopped), repair at sign-off's RC corners with a full reroute and two antenna rounds
+     - -6.61 / -0.84 (after, scaled RC); before -4.42 / +0.09
+     -
+     - -0.13 (slow), -0.03 (fast)
+     - 113 edges (ECO global route)
+     - 0 (router)
+     -
+     - ``eco-1.rst``
+   * - release-1
+     - make signoff from a clean checkout (3fe6900, then 4a5a0e7 from the ECO stage); sign-off cut off by the machine's shutdown
+     - -2.88 / met (sign-off)
+     - -16.32
+     - -0.20 (slow), -0.10 (fast), sign-off
+     - 1 first, 76 edges second
+     - 0 (router); DRC not ended
+     - 2.52 (60%)
+     - ``release-1.rst``
+   * - integration-1
+     - the integrator's check of release-1's views, both corners
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``integration-1.rst``
+   * - cts-4
+     - clock stage of cts-2 with each leaf gate's first buffer moved beside it (``runs/cts-4.tcl``), to the second global route; first run and a rerun from the committed step (cts-4b)
+     - -0.84 first run, -0.55 / -0.01 cts-4b (second global route); -2.02 cts-4b routed (sign-off, no ECO)
+     -
+     - -0.48 (slow) first run; -0.11 (slow), -0.10 (fast) cts-4b; met, cts-4b routed
+     - 5 first, 8 edges second; cts-4b 5 and 2
+     - 0 (router), cts-4b
+     -
+     - ``cts-4.rst``
+   * - release-2
+     - the release run: make signoff from a clean checkout of f677643, to GDS, views, the whole sign-off and the project's checks (SIGNOFF OPEN, 26 passed)
+     - -2.88 / met (sign-off)
+     - -16.32
+     - -0.20 (slow), -0.10 (fast), sign-off
+     - 1 first, 76 edges second
+     - 0 markers (862 rules)
+     - 2.52 (60%)
+     - ``release-2.rst``

@@ -16,7 +16,7 @@ power, drop and gate-level checks not finished), and its build folder went
 with it. The figures below were read from the run's logs and reports before
 that; runs/signoff.csv was not renewed by it. Its views, picture and
 integrator's check were copied out in time: ``views/`` (the committed
-views), ``runs/release-1.png`` and runs/integration-1. The release run that
+views), the layout picture and runs/integration-1. The release run that
 replaces it is release-2.
 
 Flow, times at the pinned thread counts (4 for placement, 12 later):
@@ -106,4 +106,6 @@ The project's checks, run beside the sign-off:
   (0.154 ns). The target now reads the final SPEF by default;
 - every mutant target failed as it must.
 
-The layout picture of the final database is ``release-1.png``.
+The layout picture of the final database is ``release-2.png``: release-2
+rebuilt the same final database, and its picture and views are equal to
+release-1's byte for byte.

@@ -9,18 +9,21 @@ supply pair on TopMetal1. This note is what the chip level needs to place,
 feed, clock and time it. Port behaviour is in the interface specification,
 and the design itself in the specification.
 
-The block is not signed off (see the last section). The figures below come
-from the routed database of run route-1 and its sign-off run signoff-1, which
-were made on the earlier outline of 2,505 x 1,670 um. Each such table carries
-the comment ``refresh at release`` in the source of this file, and the
-release run replaces its figures.
+The block is not signed off: the items that miss stand in the last section.
+Every figure below comes from the release run, release-2: one ``make
+signoff`` from a clean checkout of the release commit on the frozen outline
+of 2,544 x 1,696 um (runs/release-2).
 
 Views
 -----
 
 ``make views`` writes the hand-off views from the final database, each in an
 openroad session of its own. The GDS and SPEF are those of the flow's final
-stage. None of them is committed.
+stage. The abstract LEF and the two Liberty models are committed in
+``views/`` as generated files, copied from the release run; the sign-off
+configuration lists them under ``[[rebuilt]]``, so that every sign-off run
+holds them equal to the views it has just rebuilt (Liberty figures within
+1%). The GDS, netlist, SPEF and mode SDCs are built, never committed.
 
 .. list-table::
    :header-rows: 1
@@ -65,19 +68,16 @@ applies its own 5% on cells and nets.
 Outline and pins
 ----------------
 
-The frozen outline is 2,544 x 1,696 um. Route-1 and its views are on
-2,505 x 1,670 um, and the spans below are those of route-1 until the release
-views replace them. Signal pins on the north and south edges are on
-Metal2, those on the west and east edges on Metal3. Nothing of the chip may
-route over the block below TopMetal2.
+The outline is 2,544 x 1,696 um. Signal pins on the north and south edges
+are on Metal2, those on the west and east edges on Metal3. Nothing of the
+chip may route over the block below TopMetal2.
 
 .. image:: integration_pins.png
 
-The pin map is drawn by ``scripts/pin_map.py`` from the abstract LEF of
-route-1 (``$PYTHON_EXE scripts/pin_map.py tcon_od.lef doc/integration_pins.png``).
-Each pin is drawn as a 40 um mark so that it shows at this scale.
-
-.. refresh at release: route-1 pin spans
+The pin map is drawn by ``scripts/pin_map.py`` from the committed abstract
+LEF of the release run (``$PYTHON_EXE scripts/pin_map.py views/tcon_od.lef
+doc/integration_pins.png``). Each pin is drawn as a 40 um mark so that it
+shows at this scale. Pin centres in the release views:
 
 .. list-table::
    :header-rows: 1
@@ -85,35 +85,36 @@ Each pin is drawn as a 40 um mark so that it shows at this scale.
    * - Group
      - Edge
      - Pins
-     - Span on route-1 (um)
+     - Span (um)
    * - ``vin_*``
      - west
      - 51
-     - y = 834 to 876
+     - y = 807.2 to 849.2
    * - ``vout_*``, ``stat_*``
      - east
      - 51 and 6
-     - y = 794 to 841
+     - y = 841.7 to 888.7
    * - AXI write channels, ``axi_aw*``, ``axi_w*``, ``axi_b*``
      - north
      - 126
-     - x = 15 to 284
+     - x = 15.4 to 307.2
    * - ``mem_clk``, ``mem_rst_n``
      - north
      - 2
-     - x = 290 and 292
+     - x = 312.5 and 314.9
    * - AXI read channels, ``axi_ar*``, ``axi_r*``
      - north
      - 116
-     - x = 296 to 565
+     - x = 317.8 to 610.6
    * - ``pix_clk``, ``pix_rst_n``, ``scan_*``, ``test_mode``
      - south
      - 20
-     - x = 1102 to 1254
+     - x = 1082.9 to 1277.8 (``pix_clk`` at 1277.8, ``pix_rst_n`` at 1274.9)
 
 The views stage checks that every signal pin of the LEF lies on its group's
 edge and layer and that both supply pins are on TopMetal1 alone, and stops
-otherwise. On route-1 it found 372 signal pins and 2 supply pins in place.
+otherwise. On the release views it found 372 signal pins and 2 supply pins
+in place.
 
 Supplies and static drop
 ------------------------
@@ -124,12 +125,11 @@ Metal5 straps (1.89 um, 37.8 um pitch for each net) run across them and over
 every SRAM. The chip feeds each rail from TopMetal2 at five points, the strap
 nearest each corner of the core and the one nearest its centre.
 
-The sign-off drop analysis fed each rail at exactly those five points at the
-full-load power of the bench (91.7 mW at the typical corner). We grouped its
-voltage map by the nearest feed point, by hand and not with a project
-script, to give the worst drop in the area that each point serves:
-
-.. refresh at release: signoff-1 static drop
+The sign-off drop analysis feeds each rail at exactly those five points at
+the full-load power of the bench. ``make signoff`` then groups its voltage
+maps by the nearest feed point (``scripts/ir_by_feed.py``, which writes
+``build/signoff/ir_by_feed.txt`` and judges nothing), to give the worst drop
+in the area that each point serves (release-2):
 
 .. list-table::
    :header-rows: 1
@@ -140,39 +140,40 @@ script, to give the worst drop in the area that each point serves:
      - VSS at (um)
      - VSS drop (mV)
    * - south-west
-     - 72.06, 19.9
-     - 9.29
-     - 34.26, 19.9
-     - 9.73
+     - 72.06, 19.90
+     - 8.16
+     - 34.26, 19.90
+     - 7.84
    * - south-east
-     - 2415.66, 19.9
-     - 11.96
-     - 2453.46, 19.9
-     - 12.32
+     - 2491.26, 19.90
+     - 12.50
+     - 2453.46, 19.90
+     - 12.77
    * - north-west
-     - 72.06, 1647.49
-     - 10.05
-     - 34.26, 1647.08
-     - 9.58
+     - 72.06, 1673.54
+     - 8.08
+     - 34.26, 1673.95
+     - 8.07
    * - north-east
-     - 2415.66, 1647.49
-     - 11.69
-     - 2453.46, 1647.08
-     - 12.40
+     - 2491.26, 1673.54
+     - 12.01
+     - 2453.46, 1673.95
+     - 12.48
    * - centre
-     - 1281.66, 835.0
-     - 12.35
-     - 1243.86, 835.0
-     - 12.45
+     - 1281.66, 848.00
+     - 12.77
+     - 1243.86, 848.00
+     - 12.82
 
-The worst drop is 12.4 mV on each rail (1.03% of 1.2 V on VDD, 1.04% on
-VSS). The requirement allows 2% at 1.25 times full-load power, which is 1.6%
-(19.2 mV) at full-load power since static drop scales with the current. The
-block therefore takes 65% of the drop budget, and the chip's grid from its
-pads to the five TopMetal2 taps may drop at most 6.8 mV at full-load power
-(8.5 mV at 1.25 times) on each rail for the sum to hold. On the frozen outline
-the points move with the straps (VDD at x = 72.06, 2491.26 and 1281.66 um,
-y = 19.9, 1673.54 and 848.0 um).
+The sign-off's ``ir`` check gives the worst drop as 12.8 mV on each rail
+(1.064% of 1.2 V on VDD, 1.068% on VSS) at its full-load power of 88.99 mW
+(typical corner). The requirement allows 2% at 1.25 times full-load power,
+which is 1.6% (19.2 mV) at full-load power since static drop scales with the
+current. The block therefore takes 67% of the drop budget, and the chip's
+grid from its pads to the five TopMetal2 taps may drop at most 6.4 mV at
+full-load power (8.0 mV at 1.25 times) on each rail for the sum to hold. The
+feed points nearest the east half, where the overdrive table and its clock
+gates sit, see the most drop.
 
 Clocks
 ------
@@ -182,7 +183,9 @@ scripted trunk to the centre of their registers. The Liberty models give the
 insertion delay from the clock pin to the registers as ``min_clock_tree_path``
 and ``max_clock_tree_path``.
 
-.. refresh at release: route-1 models
+The figures are those of the committed models, which the release run
+(release-2) rebuilt byte for byte, and which equal the routed block's at the
+registers within 1 ps (runs/integration-1, repeated by release-2):
 
 .. list-table::
    :header-rows: 1
@@ -193,28 +196,31 @@ and ``max_clock_tree_path``.
      - Skew (ns)
    * - ``pix_clk``
      - slow
-     - 3.484 to 4.528
-     - 1.043
+     - 2.189 to 3.508
+     - 1.319
    * - ``pix_clk``
      - fast
-     - 1.589 to 2.055
-     - 0.466
+     - 0.991 to 1.669
+     - 0.678
    * - ``mem_clk``
      - slow
-     - 1.849 to 2.582
-     - 0.733
+     - 1.370 to 1.765
+     - 0.395
    * - ``mem_clk``
      - fast
-     - 0.831 to 1.146
-     - 0.315
+     - 0.615 to 0.792
+     - 0.177
 
-The specification caps ``pix_clk`` insertion at 3.0 ns and skew at 0.6 ns,
-because the formatter's clock is balanced against this block. Route-1 misses
-both, and the cap is open. The port budgets below count from the mean clock
-arrival at the block's registers, so the chip's tree must deliver the
-receiver's and the formatter's clocks at that mean. The integration check
-uses the midpoint of the model's insertion for it (4.01 ns slow, 1.82 ns fast
-on ``pix_clk``). ``mem_clk`` has no cap, but the memory controller's
+These are without derates. The specification caps ``pix_clk`` insertion at
+3.0 ns and skew at 0.6 ns at the slow corner, because the formatter's clock
+is balanced against this block; with sign-off's 5% derates the release
+measures 2.51 to 3.82 ns (``make clock-insertion``). Both caps are missed,
+and they stand open in ``signoff/pending``. The port budgets below count
+from the mean clock arrival at the block's registers, so the chip's tree
+must deliver the receiver's and the formatter's clocks at that mean. The
+integration check uses the midpoint of the model's insertion for it
+(2.85 ns slow, 1.33 ns fast on ``pix_clk``; 1.57 and 0.70 ns on
+``mem_clk``). ``mem_clk`` has no cap, but the memory controller's
 frame-store ports see the same budgets against it.
 
 Port budgets and loads
@@ -280,13 +286,11 @@ port budget through the model. ``make integration-check-mutant`` feeds it a
 LEF without ``vin_data[3]`` and a slow model whose ``vin_data[47]`` asks
 0.2 ns more setup, and must see it fail on both.
 
-.. refresh at release: route-1 integration check
-
-On route-1's views (``make integration-check VIEWS_BUILD=...`` with the
-views of that database) the check passed at both corners. Every pin was on its
-edge and layer, the model's clock insertion equalled the block's to the
-picosecond, and the largest difference at one port was 7 ps (the setup of
-``pix_rst_n`` at the slow corner). The worst figures by group, in ns:
+On the release views (runs/integration-1; release-2's ``make signoff``
+ran it again and printed the same report) the check passed at both
+corners. Every pin was on its edge and layer, the model's clock insertion
+equalled the block's within 1 ps, and the largest difference at one port
+in a judged figure was 2 ps. The worst figures by group, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -297,39 +301,39 @@ picosecond, and the largest difference at one port was 7 ps (the setup of
      - Fast, block / model
    * - setup at input
      - ``vin_*``
-     - -0.455 / -0.455
-     - -0.255 / -0.255
+     - 0.749 / 0.749
+     - 0.500 / 0.500
    * - hold at input
      - ``vin_*``
-     - 3.510 / 3.510
-     - 1.601 / 1.601
+     - 1.768 / 1.768
+     - 0.837 / 0.837
    * - setup at input
      - AXI inputs
-     - 0.320 / 0.320
-     - 0.053 / 0.053
+     - 0.602 / 0.602
+     - 0.203 / 0.203
    * - hold at input
      - AXI inputs
-     - 1.522 / 1.522
-     - 0.707 / 0.707
+     - 1.044 / 1.044
+     - 0.490 / 0.490
    * - clock-to-output, latest
      - ``vout_*``
-     - 5.920 / 5.920
-     - 2.626 / 2.626
+     - 5.753 / 5.753
+     - 2.507 / 2.506
    * - clock-to-output, latest
      - AXI outputs
-     - 3.063 / 3.062
-     - 1.355 / 1.354
+     - 2.442 / 2.441
+     - 1.055 / 1.054
    * - clock-to-output, earliest
      - ``vout_*``
-     - 5.019 / 5.104
-     - 2.235 / 2.288
+     - 3.660 / 3.732
+     - 1.591 / 1.629
    * - clock-to-output, earliest
      - AXI outputs
-     - 2.416 / 2.499
-     - 1.065 / 1.112
+     - 1.931 / 1.989
+     - 0.850 / 0.883
 
 The setup and hold times count from the clock edge at the block's clock pin,
-so they hold the insertion delay: ``vin_*`` needs its data held 3.51 ns after
+so they hold the insertion delay: ``vin_*`` needs its data held 1.77 ns after
 the ``pix_clk`` edge at the pin at the slow corner, which a receiver clocked
 at the block's mean register arrival provides.
 
@@ -343,32 +347,33 @@ insertion and without derates:
      - Slow, setup / hold
      - Fast, setup / hold
    * - ``vin_*``
-     - 0.283 / 0.446
-     - 2.267 / 0.171
+     - 0.236 / 1.031
+     - 2.004 / 0.443
    * - ``vout_*``
-     - 1.920 / 1.048
-     - 3.030 / 0.416
+     - 0.930 / 0.834
+     - 2.658 / 0.249
    * - ``stat_*``
-     - 1.440 / 1.312
-     - 2.805 / 0.586
+     - 2.411 / 0.666
+     - 3.283 / 0.241
    * - AXI inputs
-     - 0.008 / 0.644
-     - 1.502 / 0.232
+     - 0.374 / 0.474
+     - 1.637 / 0.164
    * - AXI outputs
-     - 1.698 / 0.233
-     - 2.179 / 0.073
+     - 1.671 / 0.372
+     - 2.194 / 0.130
 
-The AXI inputs keep 8 ps of setup at the slow corner, before the 5% derate
-that sign-off applies, so the memory controller's side of the 3.3 ns budget
-has no room to spare.
+Every budget holds through the model at both corners. ``vin_*`` keeps the
+least setup, 0.24 ns at the slow corner before the 5% derate that sign-off
+applies.
 
 The model writer keeps only the latest clock-to-output of each output, one
 figure for a rising and one for a falling output, so the chip's hold check at
 an output sees the earlier of those two where the earliest path applies. That
-is 50 to 95 ps late in the table above (the earliest rows, which the check
-lists and does not judge), and the chip must allow for it in hold at the
-formatter and the memory controller. With it, the AXI outputs keep about
-20 ps of hold at the fast corner. The setup and hold times at the inputs
+is up to 99 ps late at one port (40 ps on the AXI outputs at the fast
+corner; the earliest rows, which the check lists and does not judge), and
+the chip must allow for it in hold at the formatter and the memory
+controller. With it, the AXI outputs keep about 90 ps of hold at the fast
+corner. The setup and hold times at the inputs
 are scalars taken at an ideal input edge, so a slow input slew at the chip
 level is not seen in them.
 
@@ -416,8 +421,6 @@ inactive. ``scan_en`` high selects the chain input of every flop and holds
 every clock gate open. In functional use ``scan_en`` and ``test_mode`` are
 tied low.
 
-.. refresh at release: route-1 scan chains
-
 .. list-table::
    :header-rows: 1
 
@@ -435,8 +438,8 @@ tied low.
      - 1,336
 
 The longest chain sets a shift of 1,643 cycles, 65.7 us at 25 MHz. A shift
-through all eight chains of route-1's netlist came back without a mismatch
-(``make scan-shift``).
+through all eight chains of the release run's routed netlist came back
+without a mismatch (``make scan-shift``, release-2).
 
 Frame store
 -----------
@@ -480,12 +483,10 @@ controller may order them freely.
 Power
 -----
 
-The power of the three bench workloads, measured on route-1's netlist with
-its SPEF at the typical corner (1.20 V, 25 C), with activity over three
-frames of 512 x 64 active pixels each (``make workload-power``, whose
-``power_table.json`` holds these figures):
-
-.. refresh at release: route-1 workload power
+The power of the three bench workloads, measured on the release run's routed
+netlist with its SPEF at the typical corner (1.20 V, 25 C), with activity
+over three frames of 512 x 64 active pixels each (``make workload-power`` in
+release-2, which writes these figures to ``build/scripts/power/power_table.json``):
 
 .. list-table::
    :header-rows: 1
@@ -497,43 +498,54 @@ frames of 512 x 64 active pixels each (``make workload-power``, whose
      - Clock tree (mW)
      - Leakage (mW)
    * - full load
-     - 91.89
-     - 88.77
+     - 89.41
+     - 86.29
      - 3.12
-     - 45.51
-     - 0.026
+     - 42.84
+     - 0.025
    * - partial load
-     - 39.24
-     - 38.24
+     - 34.30
+     - 33.30
      - 1.00
-     - 24.20
-     - 0.026
+     - 18.82
+     - 0.025
    * - idle
-     - 16.31
-     - 16.31
+     - 11.31
+     - 11.31
      - 0.002
-     - 14.07
-     - 0.026
+     - 9.09
+     - 0.025
 
-Standard-cell power in idle is 18.4% of full load (the specification allows
-15%, and this is open) and in partial load 43.1% (45% allowed). Each line
-macro is enabled on 19.17% (slots 0 and 1) or 17.54% (slots 2 to 4) of the
-full-load cycles, each even-line macro on 20.79%, and no macro in idle. The
-clock tree above the root gates runs free, which is most of the idle figure.
+Standard cells include the clock tree; the clock-tree column is the power of
+the clock network alone. Standard-cell power in idle is 13.1% of full load
+(the specification allows 15%) and in partial load 38.6% (45% allowed). Each
+line macro is enabled on 19.17% (slots 0 and 1) or 17.54% (slots 2 to 4) of
+the full-load cycles and on none in partial load, each even-line macro on
+20.79% in full and partial load, and no macro in idle. In idle, 9.09 of the
+11.31 mW is clock network; this run does not break it down by branch.
 
 Not signed off
 --------------
 
-Route-1 and signoff-1 are the latest complete pass. The open items, each in
-``signoff/pending``:
+The release run's sign-off (release-2) ends SIGNOFF OPEN: 26 checks pass,
+DRC with the kit's extra rules (0 markers), LVS, routing, IR, equivalence and
+gate-level simulation among them, and four stay open, each in
+``signoff/pending`` with its figure:
 
-- setup (-6.84 ns at the slow corner) and hold (-0.42 ns functional, -2.10 ns
-  in shift) misses, and recovery from ``pix_rst_n``;
-- slew and load on the line macros' nets, clock buffers over the fanout limit,
-  and register clock slew;
-- 632 antenna violations, 502 router markers and one LVS short at the first
-  pin channel, and a DRC run that had not finished;
-- ``pix_clk`` insertion and skew over their caps, and the idle power ratio.
+- ``slack``: setup -2.88 ns in the functional mode at the slow corner
+  (30 endpoints, the interpolation to ``vout_data``), and hold -0.20 ns at
+  the slow corner and -0.10 ns at the fast corner (the unpacker's
+  ``slot_write_data`` scan and data inputs), in both modes;
+- ``electrical``: 203 pins over the slew limit and 92 over the capacitance
+  limit at the slow corner, mostly placement buffers driving the line
+  macros' data inputs;
+- ``clocks``: 22 register clock pins over 150 ps of slew at the typical
+  corner, and 19 ``pix_clk`` port registers more than 0.5 ns from the mean
+  arrival (``vout_data``);
+- ``antenna``: 4 nets over the ratio.
 
-None of these figures is final until the release run on the frozen outline
-replaces the tables marked above.
+The project's own checks add two misses: ``pix_clk`` insertion up to 3.82 ns
+against 3.0 ns, and skew 1.31 ns against 0.6 ns. The port budgets count from
+the mean register arrival, and the integration check above meets them
+through the models, but a chip that balances the formatter's clock against
+this block must allow for the spread in the Clocks section.

@@ -741,7 +741,7 @@ grid and stitches the chains after global placement.
 Units and cell estimates
 ------------------------
 
-We estimate each unit from its operators and bit widths. The kit has no adder
+Each unit is estimated from its operators and bit widths. The kit has no adder
 cells, so a full adder maps to about four cells and a half adder to two. A
 flop or a clock gate is one cell, a 2:1 mux bit about one cell (so an N:1
 select costs N-1 cells a bit), a magnitude compare two cells a bit and an
@@ -1105,7 +1105,9 @@ side, a 3:2 die of 2,544 x 1,696 um (4,314,624 um2) gives a core of 2,513.3 x
 fixed at RTL freeze. Runs place-3 to route-1 were made on the earlier outline
 of 2,505 x 1,670 um, where the same netlist starts at 53.8%. In place-3 repair
 and port buffers took the utilization to 56%, and in cts-1 the tree and hold
-buffers to 63%.
+buffers to 63%. On the frozen outline, in the release run (release-2), repair,
+the clock trees with their padding, the hold buffers and 848 antenna diodes
+took the design area to 2,516,763 um2, 60% of the core.
 
 Macro duty
 ~~~~~~~~~~
@@ -1137,8 +1139,8 @@ frame, a write on even lines and a read on odd ones. The figures are for
      - 20.9%
      - 20.8%
 
-The workload power script measures the duty on the routed netlist (run
-route-1, ``full_load``, three measured frames): 19.17% for the line macros of
+The workload power script measures the duty on the routed netlist (the
+release run release-2, ``full_load``, three measured frames): 19.17% for the line macros of
 slots 0 and 1 and 17.54% for the others, 20.79% for each even-line bank, and
 no enabled cycle in ``idle``. The frame-average read share is a little under
 the table's 16.6% because the window is clamped at the top and bottom of the
@@ -1195,15 +1197,16 @@ sheet of about 0.46 ohm per square. Each feed point then serves a fifth of the
 current over a disc of about 535 um radius, and a point-fed sheet drawing a
 uniform current ``I`` drops ``I R (1 + 2 ln(R0/r0)) / (4 pi)`` from the feed
 (``r0`` about 20 um, the tap's size). With ``I`` = 9.6 mA this is about 3 mV,
-and the via stack from Metal1 to TopMetal1 adds about 0.4 mV, so we expect
-about 4 mV for each net (0.3% of 1.2 V). This is an estimate from a uniform
+and the via stack from Metal1 to TopMetal1 adds about 0.4 mV, so the
+estimate is about 4 mV for each net (0.3% of 1.2 V). This is an estimate from a uniform
 sheet; the densest region draws about twice the average.
 
 The limit is 1.6% (19.2 mV) at full-load power, which is 2% at 1.25 times
-that power. The sign-off run on the routed layout (signoff-1), fed at the five
-points of each rail, gave 12.3 mV (1.03%) on VDD and 12.4 mV (1.04%) on VSS;
-the estimate above is low, mainly because the full-load power came out at
-about 90 mW rather than 57 mW, most of the difference in the clock tree. The macros draw about 1 mA (line) and 1.7 mA (even-line) each
+that power. The sign-off run of the release (release-2), fed at the five
+points of each rail at its full-load power of 88.99 mW, gave 12.8 mV on VDD
+(1.064%) and on VSS (1.068%), 67% of the limit; the estimate above is low,
+mainly because the full-load power came out at 89 mW rather than 57 mW,
+42.8 mW of it in the clock network (``make workload-power``, release-2). The macros draw about 1 mA (line) and 1.7 mA (even-line) each
 through their Metal5 straps, which adds well under 0.1 mV. The sign-off drop
 check on the routed layout, at the power of the bench workload, decides.
 
@@ -1283,7 +1286,57 @@ The insertion and skew script (``make clock-insertion``) measures every
 ``pix_clk`` sink, gated, free-running and macro clock pins alike. With
 placement parasitics on place-5e the tree gives 2.79 to 3.06 ns at the slow
 corner (run cts-2), set by the fetch branch's region at the north of the
-array; the routed figures are in the runs table.
+array.
+
+As built in the release run (release-2, extracted, slow corner), the latest
+and the earliest ``pix_clk`` sink against the budget, part by part (arrival
+at the first cell of the next part):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget (ns)
+     - Latest sink, ``u_read.u_unpacker.slot_write_data[53]_reg`` (ns)
+     - Earliest sink, ``u_encoder.reference_5[11]_reg`` (ns)
+   * - trunk, port to root gate
+     - 1.2 with the branch
+     - 0.452
+     - 0.460
+   * - root gate, padding and root buffer
+     - 1.4 with the leaf levels
+     - 0.340 (to 0.792)
+     - 0.575 (to 1.035)
+   * - branch
+     - 1.2 with the trunk
+     - 0.589 (to 1.381)
+     - 0.669 (to 1.704)
+   * - region tree to the leaf gate
+     - 1.4 with the gates
+     - 0.460 (to 1.841)
+     - 0.260 (to 1.964)
+   * - leaf gate to the first leaf-tree buffer
+     - 1.4 with the gates
+     - 1.123 (to 2.964)
+     - 0.229 (to 2.193)
+   * - leaf tree to the register
+     - 1.4 with the gates
+     - 0.857 (to 3.821)
+     - 0.319 (to 2.512)
+   * - insertion
+     - 3.0
+     - 3.821
+     - 2.512
+
+The trunk, root gate and branches take 1.381 ns on the latest path against
+their 1.2 ns, 0.18 ns over. Most of the miss lies below the leaf gate: the unpacker's gate
+``u_read.u_unpacker._12510_`` drives the 306 um to the first buffer of its
+leaf tree itself, and that tree's buffers stand up to 550 um from their
+loads. The tree builder puts that buffer at the gate, and the legalization after
+it moves both apart in the sparse channel rows. Run cts-4 puts each leaf
+tree's first buffer back beside its gate, as this structure intends
+(DR-23); routed (cts-4b), it gives 2.35 to 3.09 ns and a skew of 0.74 ns,
+and it is not in the release run.
 
 Current-path stages
 ~~~~~~~~~~~~~~~~~~~

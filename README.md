@@ -38,7 +38,7 @@ of this release. Function-3 ran on the frozen RTL.
 | bench runs against the model | all pass | 9 of 9, with the overdrive rule checked over the frame | function-3; sign-off `bench` 13 of 13 in release-2 |
 | line and branch coverage | 90% each | 99.3% and 98.5% | function-3 |
 | mutants caught, all modules / control | 85% / 70% | 90.0% / 95% (27 of 30, 19 of 20) | function-3 |
-| cells at synthesis (`TAPS` 4) | about 32,000 | 45,269, 41% over | synth-1, release-2 |
+| cells at synthesis (`TAPS` 4) | about 32,000 | 45,269 without buffers, 41% over (synth-1); the frozen RTL's netlist 48,144 cells, 45,246 logic cells | synth-1; release-2 (sign-off `size`) |
 | outline | 3:2, at most 4,314,624 um2 | 2,544 x 1,696 um, 4,314,624 um2 | release-2 (sign-off `goals`) |
 | design area | | 2,516,763 um2, 60% of the core | release-2 |
 | global route overflow | none before detailed routing | 1 edge at the first global route, 98 (76 edges) at the second | release-2 |

@@ -10,9 +10,9 @@ feed, clock and time it. Port behaviour is in the interface specification,
 and the design itself in the specification.
 
 The block is not signed off: the items that miss stand in the last section.
-Every figure below comes from the release run, release-2: one ``make
-signoff`` from a clean checkout of the release commit on the frozen outline
-of 2,544 x 1,696 um (runs/release-2).
+Unless a paragraph names another run, the figures below come from the
+release run, release-2: one ``make signoff`` from a clean checkout of the
+release commit on the frozen outline of 2,544 x 1,696 um (runs/release-2).
 
 Views
 -----

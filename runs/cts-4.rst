@@ -28,15 +28,24 @@ clock path of the latest sink, ``u_read.u_unpacker.slot_write_data[53]_reg``
      3.710   clkbuf_3_0__f__30387_              sg13g2_buf_16
      3.831   slot_write_data[53]_reg
 
-The leaf gate takes 1.12 ns to the first buffer of its leaf tree, which the
-tree builder placed 306 um away: the weak gate drives the whole wire. The
-specification's clock structure (and review finding DR-23) has each gate
-drive a buffer beside it; for the leaf gates the tree builder's first buffer
-was never put there.
+The leaf gate takes 1.12 ns to the first buffer of its leaf tree, which
+stands 306 um away: the weak gate drives the whole wire. The specification's
+clock structure (and review finding DR-23) has each gate drive a buffer
+beside it.
 
-The step (``gate_buffers_beside``), right after the tree builder and before
-the padding: a clock gate whose output drives one buffer gets that buffer
-placed at the gate, if it stood 20 um or more away. It moved 155 buffers.
+The step (``gate_buffers_beside``), after the legalization that follows the
+tree builder and before the fanout limit and the padding: a clock gate whose
+output drives one buffer gets that buffer placed at the gate, if it stood
+20 um or more away. It moved 155 buffers.
+
+Where the distance comes from, read in this session's rerun: right after
+``clock_tree_synthesis`` the tree builder has put the root buffer of this
+gate's leaf tree 1.9 um from the gate, at (1002.7, 1323.3) um. The
+``detailed_placement`` that follows, in the channel rows where one row in
+three is open, moved the gate to y = 1479.9 um and the buffer to
+y = 1173.7 um. A first rerun that sourced the step before that legalization
+found the buffers already beside their gates and moved 12; its clock stage
+gave cts-2's figures within 0.04 ns, and its route was stopped.
 
 .. code-block:: text
 

@@ -45,7 +45,7 @@ gate's leaf tree 1.9 um from the gate, at (1002.7, 1323.3) um. The
 three is open, moved the gate to y = 1479.9 um and the buffer to
 y = 1173.7 um. A first rerun that sourced the step before that legalization
 found the buffers already beside their gates and moved 12; its clock stage
-gave cts-2's figures within 0.04 ns, and its route was stopped.
+gave cts-2's arrivals within 0.05 ns (2.739 to 3.096 ns), and its route was stopped.
 
 .. code-block:: text
 

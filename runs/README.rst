@@ -253,3 +253,12 @@ gcell edges. Area is cells and macros, with the utilization of the core.
      - 0 markers (862 rules)
      - 2.52 (60%)
      - ``release-2.rst``
+   * - cts-4c
+     - the release's ECO (two antenna rounds) and final stages on cts-4b; four sign-off checks
+     - -2.10 / met (sign-off)
+     - -13.09
+     - met (slow), -0.03 (fast), sign-off
+     - as cts-4b
+     - 0 (router); DRC not run
+     - 2.52 (60%)
+     - ``cts-4.rst``

@@ -206,3 +206,53 @@ skew caps are still missed, and the setup miss stands on the same
 interpolation path to ``vout_data``. It came after the release's flow was
 fixed, so the release does not carry it; it is the first change for the
 next pass, followed by the ECO's antenna rounds.
+
+cts-4c: the ECO and final stages on cts-4b
+------------------------------------------
+
+``flow/eco.tcl`` (the release's two antenna rounds) and ``flow/final.tcl``
+on cts-4b's routed database, 12 threads (2,033 s for the ECO stage), then
+the same four sign-off checks (``--out build/signoff/cts4c``, ``[files]`` on
+``build/cts4/6_final.odb``) and ``make clock-insertion`` on the final SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - release-2
+     - cts-4c
+   * - antenna: nets before the rounds, diodes, nets left
+     - 483; 814 + 34; 4
+     - 477; 810 + 64; 8
+   * - setup, func, slow (ns)
+     - -2.883, 30 endpoints, TNS -16.32
+     - -2.104, 27 endpoints, TNS -13.09
+   * - hold (ns)
+     - -0.200 slow, -0.104 fast, both modes
+     - met at slow and typical; -0.030 fast (3 endpoints, a line macro's
+       ``A_ADDR``), both modes
+   * - slew / capacitance pins, slow
+     - 203 / 92
+     - 148 / 78
+   * - register clock slew, typical
+     - 22 pins, 256 ps
+     - 11 pins, 286 ps
+   * - ``pix_clk`` port skew, slow
+     - 0.665 ns, 19 registers
+     - 0.568 ns, 10 registers
+   * - ``pix_clk`` insertion / skew, slow (ns)
+     - 2.512 to 3.821 / 1.309
+     - 2.348 to 3.092 / 0.744
+   * - ``pix_clk`` skew, fast (ns)
+     - 0.657
+     - 0.307
+   * - design area
+     - 2,516,763 um2 (60%)
+     - 2,516,424 um2 (60%)
+
+With the release's own ECO, the step improves every open class but the
+antenna count and the clock slew's worst pin, and meets hold at the slow
+corner. Setup stays on the interpolation path to ``vout_data``
+(``od_valid[5]`` to ``vout_data[47]``), and insertion and skew stay over
+their caps by 0.09 ns and 0.14 ns. Only these four checks ran; DRC, LVS and
+the rest of the sign-off did not run on cts-4c.

@@ -148,7 +148,8 @@ What is open, each in `signoff/pending` with its figure and attempts:
   against 0.6 ns. The cause is read in runs/cts-4: the leaf gates' first
   buffers are legalized up to 300 um from their gates. Moving them back
   (cts-4b, routed, no ECO) gave 2.35 to 3.09 ns, skew 0.74 ns, setup
-  -2.02 ns and no hold miss; it is not in this release.
+  -2.02 ns and no hold miss; with the release's ECO (cts-4c) setup -2.10 ns
+  and hold -0.03 ns at the fast corner only. It is not in this release.
 - Antenna: 4 nets over the ratio after the ECO's two rounds of diodes.
 - The cell count is 45,269 against the planned 32,000 (runs/synth-1). Most
   of the excess is FIFO and table storage in flops that the plan did not

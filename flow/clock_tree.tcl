@@ -485,6 +485,36 @@ proc leaf_nets {branches} {
 # Clock nets with more loads than the fanout limit get a level of buffers,
 # one for each group of loads by location. The tree builder's first buffer
 # can drive up to 16 cluster buffers.
+# A clock gate whose output drives one buffer (the first buffer of the leaf
+# tree that the tree builder hung below it) gets that buffer placed at the
+# gate when it stands min_um or more away, so that the gate drives a short
+# wire and the buffer the long one (the specification's clock structure:
+# each gate is followed at once by a buffer). The tree builder puts that
+# buffer at the gate; the legalization after it, in channel rows where one
+# row in three is open, took them up to 300 um apart (runs/cts-4).
+proc gate_buffers_beside {{min_um 20}} {
+  set moved 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_gate $inst]} {
+      continue
+    }
+    set sinks [loads [output_net $inst]]
+    if {[llength $sinks] != 1} {
+      continue
+    }
+    set buffer [[lindex $sinks 0] getInst]
+    if {![is_buffer $buffer] || [$buffer isFixed]} {
+      continue
+    }
+    if {[distance [point_of $inst] [point_of $buffer]] < $min_um} {
+      continue
+    }
+    place_at $buffer [point_of $inst]
+    incr moved
+  }
+  return $moved
+}
+
 proc limit_fanout {clock} {
   global net_fanout
   set block [ord::get_db_block]

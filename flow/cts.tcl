@@ -32,6 +32,7 @@ clock_tree_synthesis -clk_nets [join $nets] -root_buf sg13g2_buf_16 -buf_list {s
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 120 -macro_clustering_size 8 \
   -distance_between_buffers 300
 detailed_placement
+puts $report "Leaf-tree buffers moved beside their gates: [gate_buffers_beside]"
 
 foreach clock {pix_clk mem_clk} {
   puts $report "$clock: [limit_fanout $clock] nets split for fanout"

@@ -5,6 +5,14 @@ read_db $build/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $sdc
 source $platform/setRC.tcl
+# The platform's Metal5 capacitance (8.57e-5 pF/um) is less than half what
+# the kit's extraction rules give this block: a fit of extracted wire
+# capacitance to routed length per layer over 1,000 nets of cts-4c gave
+# 1.66, 1.83, 1.63 and 1.83e-4 pF/um on Metal2 to Metal5, against the
+# platform's 1.69, 1.83, 1.66 and 0.86 (runs/rc-1). Long nets that the
+# global route puts on Metal5 were estimated at half their load, and the
+# repairs below left weak drivers on them.
+set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.83E-04
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $signal_layers
 

@@ -1,6 +1,8 @@
-# Step of the cts-4 experiment (runs/cts-4.rst); not part of the committed
-# flow. Sourced into a copy of flow/cts.tcl after the legalization that
-# follows the tree builder's clock_tree_synthesis, before the fanout limit
+# Step of the cts-4 experiment (runs/cts-4.rst), kept as it ran. The flow
+# took the same procedure into flow/clock_tree.tcl after the experiment
+# (release-3); this copy is not sourced by the flow. Sourced into a copy of
+# flow/cts.tcl after the legalization that follows the tree builder's
+# clock_tree_synthesis, before the fanout limit
 # and the padding (the tree builder puts each leaf tree's root buffer at its
 # gate, and that legalization in the sparse channel rows takes them up to
 # 300 um apart):

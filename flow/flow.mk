@@ -56,7 +56,7 @@ STAGE_INPUTS_pdn = flow/pdn.tcl $(FLOW_SETUP)
 STAGE_INPUTS_place = flow/place.tcl flow/stitch.tcl $(FLOW_SETUP) $(FLOW_SDC)
 STAGE_INPUTS_cts = flow/cts.tcl flow/clock_tree.tcl $(FLOW_SETUP) $(FLOW_SDC)
 STAGE_INPUTS_route = flow/route.tcl flow/global_route.tcl $(FLOW_SETUP) $(FLOW_SDC)
-STAGE_INPUTS_eco = flow/eco.tcl $(FLOW_SETUP) $(FLOW_SDC)
+STAGE_INPUTS_eco = flow/eco.tcl flow/global_route.tcl $(FLOW_SETUP) $(FLOW_SDC)
 STAGE_INPUTS_final = flow/final.tcl $(FLOW_SETUP) $(FLOW_SDC)
 
 .PHONY: stage-inputs

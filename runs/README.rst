@@ -262,3 +262,12 @@ gcell edges. Area is cells and macros, with the utilization of the core.
      - 0 (router); DRC not run
      - 2.52 (60%)
      - ``cts-4.rst``
+   * - rc-1
+     - the routing stage's global-route wire estimate against the nominal extraction, on cts-4c's databases (``runs/rc-1.tcl``, ``rc-1.py``): Metal5 at 1.83e-4 pF/um extracted against the platform's 0.86e-4
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``rc-1.rst``

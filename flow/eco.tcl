@@ -7,8 +7,11 @@
 # overflowing edges, the incremental reroute of the changed nets did not end
 # in 13 minutes, and a full reroute detoured nets that the first had kept
 # short (setup -4.415 to -6.605 ns). On cts-4c's database, with 2 edges
-# left, the same repair and incremental reroute took 7 s (runs/eco-2). The
-# repair is made only on a route that leaves at most max_overflow edges.
+# left, the same repair and incremental reroute took 7 s (runs/eco-2); it
+# met hold and cut the electrical misses, but setup got 0.1 ns worse, since
+# the repair sizes its new buffers for nets that it times without wire
+# (runs/eco-3 has a sizing round that answers it; not yet in this stage).
+# The repair is made only on a route that leaves at most max_overflow edges.
 source flow/setup.tcl
 source flow/global_route.tcl
 read_db $build/5_route.odb
@@ -21,25 +24,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 typical
 
-# Sign-off times the slow corner with the maximum RC of the kit flow's rules
-# and the fast one with the minimum, each about 11% from nominal (the timing
-# part of the sign-off command's help): one nominal extraction, scaled for
-# each corner.
-set rc_scale {slow 1.11 fast 0.89}
-proc extract {name} {
-  global build platform rc_scale
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  set applied 1.0
-  foreach {corner scale} $rc_scale {
-    set factor [expr {$scale / $applied}]
-    adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
-    set applied $scale
-    write_spef $build/${name}_$corner.spef
-  }
-  foreach {corner scale} $rc_scale {
-    read_spef -corner $corner $build/${name}_$corner.spef
-  }
-}
+source flow/extract.tcl
 
 proc stamp {what} {
   utl::info FLW 42 "[clock format [clock seconds] -format %H:%M:%S] $what"
@@ -96,8 +81,11 @@ proc changed_nets {before} {
 file delete $build/eco_timing.rpt
 set max_overflow 10
 
-stamp "extraction"
-extract eco_routed
+# The routed database's parasitics, extracted in a session of their own
+# (flow/extract.tcl)
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/eco_routed_$corner.spef
+}
 slack_report "Routed database, extracted at sign-off's RC corners"
 
 set overflow [overflow_edges $build/route_congestion.rpt]

@@ -56,7 +56,7 @@ STAGE_INPUTS_pdn = flow/pdn.tcl $(FLOW_SETUP)
 STAGE_INPUTS_place = flow/place.tcl flow/stitch.tcl $(FLOW_SETUP) $(FLOW_SDC)
 STAGE_INPUTS_cts = flow/cts.tcl flow/clock_tree.tcl $(FLOW_SETUP) $(FLOW_SDC)
 STAGE_INPUTS_route = flow/route.tcl flow/global_route.tcl $(FLOW_SETUP) $(FLOW_SDC)
-STAGE_INPUTS_eco = flow/eco.tcl flow/global_route.tcl $(FLOW_SETUP) $(FLOW_SDC)
+STAGE_INPUTS_eco = flow/eco.tcl flow/extract.tcl flow/global_route.tcl $(FLOW_SETUP) $(FLOW_SDC)
 STAGE_INPUTS_final = flow/final.tcl $(FLOW_SETUP) $(FLOW_SDC)
 
 .PHONY: stage-inputs
@@ -89,6 +89,8 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/stamps/route.sh
 	$(FLOW_RUN) env FLOW_THREADS=$(FLOW_LATE_THREADS) $(OPENROAD) -log $(FLOW_BUILD)/route.log flow/route.tcl
 
 $(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/stamps/eco.sha
+	$(FLOW_RUN) env FLOW_THREADS=$(FLOW_LATE_THREADS) EXTRACT_DB=5_route.odb EXTRACT_NAME=eco_routed \
+	  $(OPENROAD) -log $(FLOW_BUILD)/eco_extract.log flow/extract.tcl
 	$(FLOW_RUN) env FLOW_THREADS=$(FLOW_LATE_THREADS) $(OPENROAD) -log $(FLOW_BUILD)/eco.log flow/eco.tcl
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/stamps/final.sha

@@ -271,3 +271,30 @@ gcell edges. Area is cells and macros, with the utilization of the core.
      -
      -
      - ``rc-1.rst``
+   * - eco-2
+     - repair with the extracted routed wires on cts-4c's database, incremental reroute of the changed nets (7 s), detailed route; flow's scaled extraction
+     - -2.24 / +0.16 (flow)
+     -
+     - +0.17 (slow), +0.01 (fast), flow
+     - 2 edges in the loaded route
+     - 0 (router)
+     -
+     - ``eco-2.rst``
+   * - eco-3
+     - eco-2's steps after delay cells out of late clock chains (4 cells); ``pix_clk`` 2.41 to 2.91 ns, scaled extraction
+     - -2.77 / +0.16 (flow)
+     -
+     - +0.19 (slow), +0.00 (fast), flow
+     - 2 edges in the loaded route
+     - 0 (router)
+     -
+     - ``eco-3.rst``
+   * - eco-4
+     - sizing-only setup repair on eco-3's extracted result, incremental reroute, detailed route
+     - -0.09 / +0.16 (flow)
+     -
+     - +0.18 (slow), +0.00 (fast), flow
+     - as eco-3
+     - 0 (router)
+     -
+     - ``eco-3.rst``

@@ -298,3 +298,12 @@ gcell edges. Area is cells and macros, with the utilization of the core.
      - 0 (router)
      -
      - ``eco-3.rst``
+   * - eco-5
+     - eco-3's trim and repair on release-3's route (41 overflowing edges; incremental reroute 1 s), detailed route; flow's scaled extraction
+     - -0.17 / +0.19 (flow)
+     -
+     - +0.15 (slow), +0.02 (fast), flow
+     - 41 edges in the loaded route
+     - 0 (router)
+     -
+     - ``eco-5.rst``

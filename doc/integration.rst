@@ -11,8 +11,9 @@ and the design itself in the specification.
 
 The block is not signed off: the items that miss stand in the last section.
 Unless a paragraph names another run, the figures below come from the
-release run, release-2: one ``make signoff`` from a clean checkout of the
-release commit on the frozen outline of 2,544 x 1,696 um (runs/release-2).
+release run, release-3: ``make signoff`` from a clean checkout, taken on
+from its routed database at the release commit's ECO stage, on the frozen
+outline of 2,544 x 1,696 um (runs/release-3).
 
 Views
 -----
@@ -129,7 +130,7 @@ The sign-off drop analysis feeds each rail at exactly those five points at
 the full-load power of the bench. ``make signoff`` then groups its voltage
 maps by the nearest feed point (``scripts/ir_by_feed.py``, which writes
 ``build/signoff/ir_by_feed.txt`` and judges nothing), to give the worst drop
-in the area that each point serves (release-2):
+in the area that each point serves (release-3):
 
 .. list-table::
    :header-rows: 1
@@ -141,32 +142,32 @@ in the area that each point serves (release-2):
      - VSS drop (mV)
    * - south-west
      - 72.06, 19.90
-     - 8.16
+     - 8.13
      - 34.26, 19.90
-     - 7.84
+     - 7.82
    * - south-east
      - 2491.26, 19.90
-     - 12.50
+     - 12.46
      - 2453.46, 19.90
-     - 12.77
+     - 12.73
    * - north-west
      - 72.06, 1673.54
-     - 8.08
+     - 8.01
      - 34.26, 1673.95
-     - 8.07
+     - 8.02
    * - north-east
      - 2491.26, 1673.54
-     - 12.01
+     - 11.99
      - 2453.46, 1673.95
-     - 12.48
+     - 12.55
    * - centre
      - 1281.66, 848.00
-     - 12.77
+     - 12.66
      - 1243.86, 848.00
-     - 12.82
+     - 12.87
 
-The sign-off's ``ir`` check gives the worst drop as 12.8 mV on each rail
-(1.064% of 1.2 V on VDD, 1.068% on VSS) at its full-load power of 88.99 mW
+The sign-off's ``ir`` check gives the worst drop as 12.7 mV on VDD (1.06%
+of 1.2 V) and 12.9 mV on VSS (1.07%) at the bench's full-load activity
 (typical corner). The requirement allows 2% at 1.25 times full-load power,
 which is 1.6% (19.2 mV) at full-load power since static drop scales with the
 current. The block therefore takes 67% of the drop budget, and the chip's
@@ -184,8 +185,7 @@ insertion delay from the clock pin to the registers as ``min_clock_tree_path``
 and ``max_clock_tree_path``.
 
 The figures are those of the committed models, which the release run
-(release-2) rebuilt byte for byte, and which equal the routed block's at the
-registers within 1 ps (runs/integration-1, repeated by release-2):
+(release-3) built:
 
 .. list-table::
    :header-rows: 1
@@ -196,30 +196,30 @@ registers within 1 ps (runs/integration-1, repeated by release-2):
      - Skew (ns)
    * - ``pix_clk``
      - slow
-     - 2.189 to 3.508
-     - 1.319
+     - 2.053 to 2.839
+     - 0.785
    * - ``pix_clk``
      - fast
-     - 0.991 to 1.669
-     - 0.678
+     - 0.939 to 1.328
+     - 0.389
    * - ``mem_clk``
      - slow
-     - 1.370 to 1.765
-     - 0.395
+     - 1.327 to 1.721
+     - 0.394
    * - ``mem_clk``
      - fast
-     - 0.615 to 0.792
-     - 0.177
+     - 0.592 to 0.772
+     - 0.180
 
 These are without derates. The specification caps ``pix_clk`` insertion at
 3.0 ns and skew at 0.6 ns at the slow corner, because the formatter's clock
 is balanced against this block; with sign-off's 5% derates the release
-measures 2.51 to 3.82 ns (``make clock-insertion``). Both caps are missed,
+measures 2.36 to 3.12 ns, skew 0.75 ns (``make clock-insertion``). Both caps are missed,
 and they stand open in ``signoff/pending``. The port budgets below count
 from the mean clock arrival at the block's registers, so the chip's tree
 must deliver the receiver's and the formatter's clocks at that mean. The
 integration check uses the midpoint of the model's insertion for it
-(2.85 ns slow, 1.33 ns fast on ``pix_clk``; 1.57 and 0.70 ns on
+(2.45 ns slow, 1.13 ns fast on ``pix_clk``; 1.52 and 0.68 ns on
 ``mem_clk``). ``mem_clk`` has no cap, but the memory controller's
 frame-store ports see the same budgets against it.
 
@@ -286,11 +286,10 @@ port budget through the model. ``make integration-check-mutant`` feeds it a
 LEF without ``vin_data[3]`` and a slow model whose ``vin_data[47]`` asks
 0.2 ns more setup, and must see it fail on both.
 
-On the release views (runs/integration-1; release-2's ``make signoff``
-ran it again and printed the same report) the check passed at both
-corners. Every pin was on its edge and layer, the model's clock insertion
-equalled the block's within 1 ps, and the largest difference at one port
-in a judged figure was 2 ps. The worst figures by group, in ns:
+On the release views (release-3's ``make signoff``) the check passed at
+both corners. Every pin was on its edge and layer, the model's clock
+insertion equalled the block's within 1 ps, and the largest difference at
+one port in a judged figure was 3 ps. The worst figures by group, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -301,39 +300,39 @@ in a judged figure was 2 ps. The worst figures by group, in ns:
      - Fast, block / model
    * - setup at input
      - ``vin_*``
-     - 0.749 / 0.749
-     - 0.500 / 0.500
+     - 0.870 / 0.870
+     - 0.523 / 0.523
    * - hold at input
      - ``vin_*``
-     - 1.768 / 1.768
-     - 0.837 / 0.837
+     - 1.668 / 1.668
+     - 0.766 / 0.766
    * - setup at input
      - AXI inputs
-     - 0.602 / 0.602
-     - 0.203 / 0.203
+     - 0.497 / 0.496
+     - 0.155 / 0.155
    * - hold at input
      - AXI inputs
-     - 1.044 / 1.044
-     - 0.490 / 0.490
+     - 1.055 / 1.055
+     - 0.493 / 0.493
    * - clock-to-output, latest
      - ``vout_*``
-     - 5.753 / 5.753
-     - 2.507 / 2.506
+     - 5.449 / 5.448
+     - 2.382 / 2.382
    * - clock-to-output, latest
      - AXI outputs
-     - 2.442 / 2.441
-     - 1.055 / 1.054
+     - 2.369 / 2.367
+     - 1.029 / 1.027
    * - clock-to-output, earliest
      - ``vout_*``
-     - 3.660 / 3.732
-     - 1.591 / 1.629
+     - 3.441 / 3.496
+     - 1.493 / 1.529
    * - clock-to-output, earliest
      - AXI outputs
-     - 1.931 / 1.989
-     - 0.850 / 0.883
+     - 1.882 / 1.946
+     - 0.821 / 0.857
 
 The setup and hold times count from the clock edge at the block's clock pin,
-so they hold the insertion delay: ``vin_*`` needs its data held 1.77 ns after
+so they hold the insertion delay: ``vin_*`` needs its data held 1.67 ns after
 the ``pix_clk`` edge at the pin at the slow corner, which a receiver clocked
 at the block's mean register arrival provides.
 
@@ -347,23 +346,23 @@ insertion and without derates:
      - Slow, setup / hold
      - Fast, setup / hold
    * - ``vin_*``
-     - 0.236 / 1.031
-     - 2.004 / 0.443
+     - 0.517 / 0.728
+     - 2.178 / 0.317
    * - ``vout_*``
-     - 0.930 / 0.834
-     - 2.658 / 0.249
+     - 0.832 / 1.000
+     - 2.585 / 0.346
    * - ``stat_*``
-     - 2.411 / 0.666
-     - 3.283 / 0.241
+     - 2.258 / 0.920
+     - 3.205 / 0.377
    * - AXI inputs
-     - 0.374 / 0.474
-     - 1.637 / 0.164
+     - 0.524 / 0.419
+     - 1.707 / 0.140
    * - AXI outputs
-     - 1.671 / 0.372
-     - 2.194 / 0.130
+     - 1.701 / 0.372
+     - 2.199 / 0.124
 
 Every budget holds through the model at both corners. ``vin_*`` keeps the
-least setup, 0.24 ns at the slow corner before the 5% derate that sign-off
+least setup, 0.52 ns at the slow corner before the 5% derate that sign-off
 applies.
 
 The model writer keeps only the latest clock-to-output of each output, one
@@ -372,7 +371,7 @@ an output sees the earlier of those two where the earliest path applies. That
 is up to 99 ps late at one port (40 ps on the AXI outputs at the fast
 corner; the earliest rows, which the check lists and does not judge), and
 the chip must allow for it in hold at the formatter and the memory
-controller. With it, the AXI outputs keep about 90 ps of hold at the fast
+controller. With it, the AXI outputs keep about 80 ps of hold at the fast
 corner. The setup and hold times at the inputs
 are scalars taken at an ideal input edge, so a slow input slew at the chip
 level is not seen in them.
@@ -439,7 +438,7 @@ tied low.
 
 The longest chain sets a shift of 1,643 cycles, 65.7 us at 25 MHz. A shift
 through all eight chains of the release run's routed netlist came back
-without a mismatch (``make scan-shift``, release-2).
+without a mismatch (``make scan-shift``, release-3).
 
 Frame store
 -----------
@@ -486,7 +485,7 @@ Power
 The power of the three bench workloads, measured on the release run's routed
 netlist with its SPEF at the typical corner (1.20 V, 25 C), with activity
 over three frames of 512 x 64 active pixels each (``make workload-power`` in
-release-2, which writes these figures to ``build/scripts/power/power_table.json``):
+release-3, which writes these figures to ``build/scripts/power/power_table.json``):
 
 .. list-table::
    :header-rows: 1
@@ -498,54 +497,52 @@ release-2, which writes these figures to ``build/scripts/power/power_table.json`
      - Clock tree (mW)
      - Leakage (mW)
    * - full load
-     - 89.41
-     - 86.29
+     - 89.01
+     - 85.89
      - 3.12
-     - 42.84
+     - 42.59
      - 0.025
    * - partial load
-     - 34.30
-     - 33.30
+     - 34.05
+     - 33.05
      - 1.00
-     - 18.82
+     - 18.63
      - 0.025
    * - idle
-     - 11.31
-     - 11.31
+     - 11.09
+     - 11.09
      - 0.002
-     - 9.09
+     - 8.88
      - 0.025
 
 Standard cells include the clock tree; the clock-tree column is the power of
-the clock network alone. Standard-cell power in idle is 13.1% of full load
-(the specification allows 15%) and in partial load 38.6% (45% allowed). Each
+the clock network alone. Standard-cell power in idle is 12.9% of full load
+(the specification allows 15%) and in partial load 38.5% (45% allowed). Each
 line macro is enabled on 19.17% (slots 0 and 1) or 17.54% (slots 2 to 4) of
 the full-load cycles and on none in partial load, each even-line macro on
-20.79% in full and partial load, and no macro in idle. In idle, 9.09 of the
-11.31 mW is clock network; this run does not break it down by branch.
+20.79% in full and partial load, and no macro in idle. In idle, 8.88 of the
+11.09 mW is clock network; this run does not break it down by branch.
 
 Not signed off
 --------------
 
-The release run's sign-off (release-2) ends SIGNOFF OPEN: 26 checks pass,
-DRC with the kit's extra rules (0 markers), LVS, routing, IR, equivalence and
-gate-level simulation among them, and four stay open, each in
-``signoff/pending`` with its figure:
+The release run's sign-off (release-3) ends SIGNOFF FAIL: 25 checks pass, DRC with the kit's extra rules (0 markers), LVS, routing, IR, equivalence and gate-level simulation among them; ``rebuilt`` fails, since the committed Liberty models were still release-1's (the models in ``views/`` are now release-3's), and four
+checks stay open, each in ``signoff/pending`` with its figure:
 
-- ``slack``: setup -2.88 ns in the functional mode at the slow corner
-  (30 endpoints, the interpolation to ``vout_data``), and hold -0.20 ns at
-  the slow corner and -0.10 ns at the fast corner (the unpacker's
-  ``slot_write_data`` scan and data inputs), in both modes;
-- ``electrical``: 203 pins over the slew limit and 92 over the capacitance
-  limit at the slow corner, mostly placement buffers driving the line
-  macros' data inputs;
-- ``clocks``: 22 register clock pins over 150 ps of slew at the typical
-  corner, and 19 ``pix_clk`` port registers more than 0.5 ns from the mean
+- ``slack``: setup -0.61 ns in the functional mode at the slow corner
+  (14 endpoints, ``od_valid`` to ``vout_data``), and hold -0.064 ns at the
+  fast corner (15 endpoints, ``stage_data`` to ``current_fraction``), in
+  both modes; hold is met at the slow and typical corners;
+- ``electrical``: 73 pins over the slew limit and 56 over the capacitance
+  limit at the slow corner (a line macro's ``A_ADDR``, the ``vout_data``
+  registers' outputs);
+- ``clocks``: 16 register clock pins over 150 ps of slew at the typical
+  corner, and 10 ``pix_clk`` port registers more than 0.5 ns from the mean
   arrival (``vout_data``);
-- ``antenna``: 4 nets over the ratio.
+- ``antenna``: 1 net over the ratio (214.5 against 200).
 
-The project's own checks add two misses: ``pix_clk`` insertion up to 3.82 ns
-against 3.0 ns, and skew 1.31 ns against 0.6 ns. The port budgets count from
+The project's own checks add two misses: ``pix_clk`` insertion up to 3.12 ns
+against 3.0 ns, and skew 0.75 ns against 0.6 ns. The port budgets count from
 the mean register arrival, and the integration check above meets them
 through the models, but a chip that balances the formatter's clock against
 this block must allow for the spread in the Clocks section.

@@ -307,3 +307,12 @@ gcell edges. Area is cells and macros, with the utilization of the core.
      - 0 (router)
      -
      - ``eco-5.rst``
+   * - release-3
+     - the release run: make signoff from a clean checkout of dfe4987, taken on from its routed database at 7ce24b7 after its ECO stage stopped on DRT-1010 (first start at ca6132e stopped in routing); to GDS, views, the whole sign-off and the project's checks
+     - -0.61 / met (sign-off)
+     - -2.44
+     - met (slow, typical), -0.064 (fast), sign-off
+     - 5 first, 41 edges second (42)
+     - 0 markers (862 rules)
+     - 2.52 (60%)
+     - ``release-3.rst``

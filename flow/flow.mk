@@ -56,7 +56,9 @@ STAGE_INPUTS_pdn = flow/pdn.tcl $(FLOW_SETUP)
 STAGE_INPUTS_place = flow/place.tcl flow/stitch.tcl $(FLOW_SETUP) $(FLOW_SDC)
 STAGE_INPUTS_cts = flow/cts.tcl flow/clock_tree.tcl $(FLOW_SETUP) $(FLOW_SDC)
 STAGE_INPUTS_route = flow/route.tcl flow/global_route.tcl $(FLOW_SETUP) $(FLOW_SDC)
-STAGE_INPUTS_eco = flow/eco.tcl flow/extract.tcl flow/global_route.tcl $(FLOW_SETUP) $(FLOW_SDC)
+ECO_COMMON = flow/eco_common.tcl flow/extract.tcl flow/global_route.tcl flow/clock_tree.tcl $(FLOW_SETUP) $(FLOW_SDC)
+STAGE_INPUTS_eco1 = flow/eco_repair.tcl $(ECO_COMMON)
+STAGE_INPUTS_eco = flow/eco.tcl $(ECO_COMMON)
 STAGE_INPUTS_final = flow/final.tcl $(FLOW_SETUP) $(FLOW_SDC)
 
 .PHONY: stage-inputs
@@ -88,9 +90,17 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/stamps/cts.sha
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/stamps/route.sha
 	$(FLOW_RUN) env FLOW_THREADS=$(FLOW_LATE_THREADS) $(OPENROAD) -log $(FLOW_BUILD)/route.log flow/route.tcl
 
-$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/stamps/eco.sha
+# The ECO stage in two sessions, each reading an extraction made in a
+# session of its own (flow/extract.tcl): repair and reroute, then antenna
+# diodes, sizing and reroute
+$(FLOW_BUILD)/5_eco1.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/stamps/eco1.sha
 	$(FLOW_RUN) env FLOW_THREADS=$(FLOW_LATE_THREADS) EXTRACT_DB=5_route.odb EXTRACT_NAME=eco_routed \
 	  $(OPENROAD) -log $(FLOW_BUILD)/eco_extract.log flow/extract.tcl
+	$(FLOW_RUN) env FLOW_THREADS=$(FLOW_LATE_THREADS) $(OPENROAD) -log $(FLOW_BUILD)/eco_repair.log flow/eco_repair.tcl
+
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco1.odb $(FLOW_BUILD)/stamps/eco.sha
+	$(FLOW_RUN) env FLOW_THREADS=$(FLOW_LATE_THREADS) EXTRACT_DB=5_eco1.odb EXTRACT_NAME=eco1 \
+	  $(OPENROAD) -log $(FLOW_BUILD)/eco1_extract.log flow/extract.tcl
 	$(FLOW_RUN) env FLOW_THREADS=$(FLOW_LATE_THREADS) $(OPENROAD) -log $(FLOW_BUILD)/eco.log flow/eco.tcl
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/stamps/final.sha

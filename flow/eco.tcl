@@ -1,10 +1,14 @@
 # ECO stage, second session: on the first session's database (5_eco1.odb,
 # flow/eco_repair.tcl), extracted again in a session of its own, diodes
-# where its wires break the antenna ratio, then cell sizing for setup (no
-# new buffers, whose wires only a later extraction would see), repair of
-# slew, capacitance and hold, and one reroute for both. Further rounds of
-# diodes follow while any net breaks the ratio. The result is measured with
-# the same extraction.
+# where its wires break the antenna ratio, then cell sizing for setup and
+# hold repair, and one reroute for both. Further rounds of diodes follow
+# while any net breaks the ratio. The result is measured with the same
+# extraction.
+#
+# No design repair here: behind the diodes it read 46 nets over the fanout
+# limit of 8, and the buffer trees that it built for them, sized on a
+# wire-load estimate, took setup from -0.167 to -1.781 ns and mem_clk to
+# -0.496 ns (runs/eco-6, one sg13g2_buf_1 at 1.77 ns).
 #
 # A detailed route after an extraction in the same session stops on the
 # extractor's reordered wires (DRT-1010), so each extraction that a repair
@@ -28,7 +32,6 @@ if {$violations > 0} {
 }
 set before [snapshot]
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_utilization 80
 reroute $before {} second

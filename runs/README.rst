@@ -307,6 +307,33 @@ gcell edges. Area is cells and macros, with the utilization of the core.
      - 0 (router)
      -
      - ``eco-5.rst``
+   * - eco-6
+     - the ECO stage's second session as first written (diodes, design repair, sizing, hold, one reroute, antenna rounds) on eco-5's result; flow's scaled extraction
+     - -1.78 / -0.50 (flow)
+     -
+     - +0.15 (slow), +0.04 (fast), flow
+     - as eco-5
+     - 0 (router)
+     -
+     - ``eco-6.rst``
+   * - eco-7
+     - the ECO stage's first session with a buffer beside each macro pin over its limit (98), on release-3's route; flow's scaled extraction
+     - -3.21 / +0.19 (flow)
+     -
+     - +0.14 (slow), +0.01 (fast), flow
+     - 41 edges in the loaded route
+     - 0 (router)
+     -
+     - ``eco-7.rst``
+   * - eco-8
+     - as eco-7, macro-pin buffers only where 1.5 ns of slack stays (92); byte for byte release-4's first session
+     - -0.16 / +0.19 (flow)
+     -
+     - +0.14 (slow), +0.02 (fast), flow
+     - 41 edges in the loaded route
+     - 0 (router)
+     -
+     - ``eco-7.rst``
    * - release-3
      - the release run: make signoff from a clean checkout of dfe4987, taken on from its routed database at 7ce24b7 after its ECO stage stopped on DRT-1010 (first start at ca6132e stopped in routing); to GDS, views, the whole sign-off and the project's checks
      - -0.61 / met (sign-off)

@@ -185,7 +185,7 @@ insertion delay from the clock pin to the registers as ``min_clock_tree_path``
 and ``max_clock_tree_path``.
 
 The figures are those of the committed models, which the release run
-(release-3) built:
+(release-4) built:
 
 .. list-table::
    :header-rows: 1
@@ -196,16 +196,16 @@ The figures are those of the committed models, which the release run
      - Skew (ns)
    * - ``pix_clk``
      - slow
-     - 2.053 to 2.839
-     - 0.785
+     - 2.048 to 2.605
+     - 0.557
    * - ``pix_clk``
      - fast
-     - 0.939 to 1.328
-     - 0.389
+     - 0.936 to 1.305
+     - 0.369
    * - ``mem_clk``
      - slow
-     - 1.327 to 1.721
-     - 0.394
+     - 1.327 to 1.719
+     - 0.392
    * - ``mem_clk``
      - fast
      - 0.592 to 0.772
@@ -214,8 +214,8 @@ The figures are those of the committed models, which the release run
 These are without derates. The specification caps ``pix_clk`` insertion at
 3.0 ns and skew at 0.6 ns at the slow corner, because the formatter's clock
 is balanced against this block; with sign-off's 5% derates the release
-measures 2.36 to 3.12 ns, skew 0.75 ns (``make clock-insertion``). Both caps are missed,
-and they stand open in ``signoff/pending``. The port budgets below count
+measures 2.36 to 2.87 ns, skew 0.51 ns (``make clock-insertion``), so both
+caps are met, with 0.13 and 0.09 ns to spare. The port budgets below count
 from the mean clock arrival at the block's registers, so the chip's tree
 must deliver the receiver's and the formatter's clocks at that mean. The
 integration check uses the midpoint of the model's insertion for it
@@ -438,7 +438,7 @@ tied low.
 
 The longest chain sets a shift of 1,643 cycles, 65.7 us at 25 MHz. A shift
 through all eight chains of the release run's routed netlist came back
-without a mismatch (``make scan-shift``, release-3).
+without a mismatch (``make scan-shift``, release-4).
 
 Frame store
 -----------
@@ -485,7 +485,7 @@ Power
 The power of the three bench workloads, measured on the release run's routed
 netlist with its SPEF at the typical corner (1.20 V, 25 C), with activity
 over three frames of 512 x 64 active pixels each (``make workload-power`` in
-release-3, which writes these figures to ``build/scripts/power/power_table.json``):
+release-4, which writes these figures to ``build/scripts/power/power_table.json``):
 
 .. list-table::
    :header-rows: 1
@@ -497,22 +497,22 @@ release-3, which writes these figures to ``build/scripts/power/power_table.json`
      - Clock tree (mW)
      - Leakage (mW)
    * - full load
-     - 89.01
-     - 85.89
+     - 89.09
+     - 85.97
      - 3.12
-     - 42.59
-     - 0.025
+     - 42.60
+     - 0.026
    * - partial load
-     - 34.05
-     - 33.05
+     - 34.12
+     - 33.12
      - 1.00
-     - 18.63
+     - 18.66
      - 0.025
    * - idle
-     - 11.09
-     - 11.09
+     - 11.08
+     - 11.08
      - 0.002
-     - 8.88
+     - 8.86
      - 0.025
 
 Standard cells include the clock tree; the clock-tree column is the power of
@@ -520,8 +520,8 @@ the clock network alone. Standard-cell power in idle is 12.9% of full load
 (the specification allows 15%) and in partial load 38.5% (45% allowed). Each
 line macro is enabled on 19.17% (slots 0 and 1) or 17.54% (slots 2 to 4) of
 the full-load cycles and on none in partial load, each even-line macro on
-20.79% in full and partial load, and no macro in idle. In idle, 8.88 of the
-11.09 mW is clock network; this run does not break it down by branch.
+20.79% in full and partial load, and no macro in idle. In idle, 8.86 of the
+11.08 mW is clock network; this run does not break it down by branch.
 
 Not signed off
 --------------

@@ -11,9 +11,9 @@ and the design itself in the specification.
 
 The block is not signed off: the items that miss stand in the last section.
 Unless a paragraph names another run, the figures below come from the
-release run, release-3: ``make signoff`` from a clean checkout, taken on
+release run, release-4: ``make signoff`` from a clean checkout, taken on
 from its routed database at the release commit's ECO stage, on the frozen
-outline of 2,544 x 1,696 um (runs/release-3).
+outline of 2,544 x 1,696 um (runs/release-4).
 
 Views
 -----
@@ -130,7 +130,7 @@ The sign-off drop analysis feeds each rail at exactly those five points at
 the full-load power of the bench. ``make signoff`` then groups its voltage
 maps by the nearest feed point (``scripts/ir_by_feed.py``, which writes
 ``build/signoff/ir_by_feed.txt`` and judges nothing), to give the worst drop
-in the area that each point serves (release-3):
+in the area that each point serves (release-4):
 
 .. list-table::
    :header-rows: 1
@@ -142,29 +142,29 @@ in the area that each point serves (release-3):
      - VSS drop (mV)
    * - south-west
      - 72.06, 19.90
-     - 8.13
+     - 8.14
      - 34.26, 19.90
      - 7.82
    * - south-east
      - 2491.26, 19.90
-     - 12.46
+     - 12.47
      - 2453.46, 19.90
      - 12.73
    * - north-west
      - 72.06, 1673.54
-     - 8.01
-     - 34.26, 1673.95
      - 8.02
+     - 34.26, 1673.95
+     - 8.03
    * - north-east
      - 2491.26, 1673.54
-     - 11.99
+     - 11.96
      - 2453.46, 1673.95
-     - 12.55
+     - 12.50
    * - centre
      - 1281.66, 848.00
-     - 12.66
+     - 12.73
      - 1243.86, 848.00
-     - 12.87
+     - 12.90
 
 The sign-off's ``ir`` check gives the worst drop as 12.7 mV on VDD (1.06%
 of 1.2 V) and 12.9 mV on VSS (1.07%) at the bench's full-load activity
@@ -219,7 +219,7 @@ caps are met, with 0.13 and 0.09 ns to spare. The port budgets below count
 from the mean clock arrival at the block's registers, so the chip's tree
 must deliver the receiver's and the formatter's clocks at that mean. The
 integration check uses the midpoint of the model's insertion for it
-(2.45 ns slow, 1.13 ns fast on ``pix_clk``; 1.52 and 0.68 ns on
+(2.33 ns slow, 1.12 ns fast on ``pix_clk``; 1.52 and 0.68 ns on
 ``mem_clk``). ``mem_clk`` has no cap, but the memory controller's
 frame-store ports see the same budgets against it.
 
@@ -286,10 +286,11 @@ port budget through the model. ``make integration-check-mutant`` feeds it a
 LEF without ``vin_data[3]`` and a slow model whose ``vin_data[47]`` asks
 0.2 ns more setup, and must see it fail on both.
 
-On the release views (release-3's ``make signoff``) the check passed at
+On the release views (release-4's ``make signoff``) the check passed at
 both corners. Every pin was on its edge and layer, the model's clock
-insertion equalled the block's within 1 ps, and the largest difference at
-one port in a judged figure was 3 ps. The worst figures by group, in ns:
+insertion equalled the block's to the picosecond, and the largest
+difference at one port in a judged figure was 3 ps (``mem_rst_n`` setup).
+The worst figures by group, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -300,44 +301,45 @@ one port in a judged figure was 3 ps. The worst figures by group, in ns:
      - Fast, block / model
    * - setup at input
      - ``vin_*``
-     - 0.870 / 0.870
-     - 0.523 / 0.523
+     - 0.859 / 0.859
+     - 0.513 / 0.513
    * - hold at input
      - ``vin_*``
-     - 1.668 / 1.668
-     - 0.766 / 0.766
+     - 1.530 / 1.530
+     - 0.728 / 0.728
    * - setup at input
      - AXI inputs
-     - 0.497 / 0.496
-     - 0.155 / 0.155
+     - 0.502 / 0.502
+     - 0.157 / 0.157
    * - hold at input
      - AXI inputs
-     - 1.055 / 1.055
-     - 0.493 / 0.493
+     - 0.997 / 0.997
+     - 0.471 / 0.471
    * - clock-to-output, latest
      - ``vout_*``
-     - 5.449 / 5.448
-     - 2.382 / 2.382
+     - 4.961 / 4.961
+     - 2.146 / 2.146
    * - clock-to-output, latest
      - AXI outputs
      - 2.369 / 2.367
      - 1.029 / 1.027
    * - clock-to-output, earliest
      - ``vout_*``
-     - 3.441 / 3.496
-     - 1.493 / 1.529
+     - 3.382 / 3.445
+     - 1.472 / 1.512
    * - clock-to-output, earliest
      - AXI outputs
      - 1.882 / 1.946
      - 0.821 / 0.857
 
 The setup and hold times count from the clock edge at the block's clock pin,
-so they hold the insertion delay: ``vin_*`` needs its data held 1.67 ns after
+so they hold the insertion delay: ``vin_*`` needs its data held 1.53 ns after
 the ``pix_clk`` edge at the pin at the slow corner, which a receiver clocked
 at the block's mean register arrival provides.
 
 Slack of the budgets through the model, from the midpoint of the model's
-insertion and without derates:
+insertion (2.33 ns slow and 1.12 ns fast on ``pix_clk``, 1.52 and 0.68 ns
+on ``mem_clk``) and without derates:
 
 .. list-table::
    :header-rows: 1
@@ -346,29 +348,29 @@ insertion and without derates:
      - Slow, setup / hold
      - Fast, setup / hold
    * - ``vin_*``
-     - 0.517 / 0.728
-     - 2.178 / 0.317
+     - 0.649 / 0.746
+     - 2.200 / 0.343
    * - ``vout_*``
-     - 0.832 / 1.000
-     - 2.585 / 0.346
+     - 1.199 / 1.069
+     - 2.809 / 0.341
    * - ``stat_*``
-     - 2.258 / 0.920
-     - 3.205 / 0.377
+     - 2.298 / 1.017
+     - 3.246 / 0.378
    * - AXI inputs
-     - 0.524 / 0.419
-     - 1.707 / 0.140
+     - 0.519 / 0.475
+     - 1.705 / 0.161
    * - AXI outputs
-     - 1.701 / 0.372
-     - 2.199 / 0.124
+     - 1.700 / 0.373
+     - 2.199 / 0.125
 
-Every budget holds through the model at both corners. ``vin_*`` keeps the
+Every budget holds through the model at both corners. AXI inputs keep the
 least setup, 0.52 ns at the slow corner before the 5% derate that sign-off
 applies.
 
 The model writer keeps only the latest clock-to-output of each output, one
 figure for a rising and one for a falling output, so the chip's hold check at
 an output sees the earlier of those two where the earliest path applies. That
-is up to 99 ps late at one port (40 ps on the AXI outputs at the fast
+is up to 98 ps late at one port (40 ps on the AXI outputs at the fast
 corner; the earliest rows, which the check lists and does not judge), and
 the chip must allow for it in hold at the formatter and the memory
 controller. With it, the AXI outputs keep about 80 ps of hold at the fast
@@ -526,23 +528,26 @@ the full-load cycles and on none in partial load, each even-line macro on
 Not signed off
 --------------
 
-The release run's sign-off (release-3) ends SIGNOFF FAIL: 25 checks pass, DRC with the kit's extra rules (0 markers), LVS, routing, IR, equivalence and gate-level simulation among them; ``rebuilt`` fails, since the committed Liberty models were still release-1's (the models in ``views/`` are now release-3's), and four
-checks stay open, each in ``signoff/pending`` with its figure:
+The release run's sign-off (release-4) ends SIGNOFF FAIL: 25 checks pass,
+DRC with the kit's extra rules (0 markers), LVS, routing, IR, equivalence
+and gate-level simulation among them; ``rebuilt`` fails, since the
+committed Liberty models were still release-3's (the models in ``views/``
+are now release-4's), and four checks stay open, each in
+``signoff/pending`` with its figure:
 
-- ``slack``: setup -0.61 ns in the functional mode at the slow corner
-  (14 endpoints, ``od_valid`` to ``vout_data``), and hold -0.064 ns at the
-  fast corner (15 endpoints, ``stage_data`` to ``current_fraction``), in
-  both modes; hold is met at the slow and typical corners;
-- ``electrical``: 73 pins over the slew limit and 56 over the capacitance
-  limit at the slow corner (a line macro's ``A_ADDR``, the ``vout_data``
-  registers' outputs);
-- ``clocks``: 16 register clock pins over 150 ps of slew at the typical
-  corner, and 10 ``pix_clk`` port registers more than 0.5 ns from the mean
-  arrival (``vout_data``);
-- ``antenna``: 1 net over the ratio (214.5 against 200).
+- ``slack``: setup -1.18 ns in the functional mode at the slow corner on
+  2 endpoints, the address inputs ``A_ADDR[6]`` and ``A_ADDR[4]`` of the
+  line macro ``g_slot[2].u_low``; every other endpoint, the ports and
+  ``mem_clk`` meet setup, and hold is met at every corner in both modes;
+- ``electrical``: 28 pins over the slew limit and 15 over the capacitance
+  limit at the slow corner (the same two macro inputs, register outputs
+  and buffers just over 300 fF);
+- ``clocks``: 17 register clock pins over 150 ps of slew at the typical
+  corner (250 ps); the port skew is met (0.33 ns on ``pix_clk``);
+- ``antenna``: 2 nets over the ratio (235.5 and 214.5 against 200).
 
-The project's own checks add two misses: ``pix_clk`` insertion up to 3.12 ns
-against 3.0 ns, and skew 0.75 ns against 0.6 ns. The port budgets count from
-the mean register arrival, and the integration check above meets them
-through the models, but a chip that balances the formatter's clock against
-this block must allow for the spread in the Clocks section.
+The project's own checks all pass, ``pix_clk`` insertion (2.36 to 2.87 ns)
+and skew (0.51 ns) included. The port budgets count from the mean register
+arrival, and the integration check above meets them through the models; a
+chip that balances the formatter's clock against this block must allow for
+the spread in the Clocks section.

@@ -1105,9 +1105,9 @@ side, a 3:2 die of 2,544 x 1,696 um (4,314,624 um2) gives a core of 2,513.3 x
 fixed at RTL freeze. Runs place-3 to route-1 were made on the earlier outline
 of 2,505 x 1,670 um, where the same netlist starts at 53.8%. In place-3 repair
 and port buffers took the utilization to 56%, and in cts-1 the tree and hold
-buffers to 63%. On the frozen outline, in the release run (release-3), repair,
-the clock trees with their padding, the hold buffers and 789 antenna diodes
-took the design area to 2,517,872 um2, 60% of the core.
+buffers to 63%. On the frozen outline, in the release run (release-4), repair,
+the clock trees with their padding, the hold buffers and 862 antenna diodes
+took the design area to 2,521,374 um2, 60% of the core.
 
 Macro duty
 ~~~~~~~~~~
@@ -1140,7 +1140,7 @@ frame, a write on even lines and a read on odd ones. The figures are for
      - 20.8%
 
 The workload power script measures the duty on the routed netlist (the
-release run release-3, ``full_load``, three measured frames): 19.17% for the line macros of
+release run release-4, ``full_load``, three measured frames): 19.17% for the line macros of
 slots 0 and 1 and 17.54% for the others, 20.79% for each even-line bank, and
 no enabled cycle in ``idle``. The frame-average read share is a little under
 the table's 16.6% because the window is clamped at the top and bottom of the
@@ -1202,11 +1202,11 @@ estimate is about 4 mV for each net (0.3% of 1.2 V). This is an estimate from a 
 sheet; the densest region draws about twice the average.
 
 The limit is 1.6% (19.2 mV) at full-load power, which is 2% at 1.25 times
-that power. The sign-off run of the release (release-3), fed at the five
+that power. The sign-off run of the release (release-4), fed at the five
 points of each rail at the bench's full-load activity, gave 12.7 mV on VDD
 (1.06%) and 12.9 mV on VSS (1.07%), 67% of the limit; the estimate above is low,
 mainly because the full-load power came out at 89 mW rather than 57 mW,
-42.6 mW of it in the clock network (``make workload-power``, release-3). The macros draw about 1 mA (line) and 1.7 mA (even-line) each
+42.6 mW of it in the clock network (``make workload-power``, release-4). The macros draw about 1 mA (line) and 1.7 mA (even-line) each
 through their Metal5 straps, which adds well under 0.1 mV. The sign-off drop
 check on the routed layout, at the power of the bench workload, decides.
 
@@ -1338,11 +1338,13 @@ tree's first buffer back beside its gate, as this structure intends
 (DR-23); routed (cts-4b), it gives 2.35 to 3.09 ns and a skew of 0.74 ns.
 The clock stage does so since release-3, which gives 2.36 to 3.12 ns and a
 skew of 0.75 ns (``make clock-insertion``, slow corner); the table above is
-release-2's. The latest sinks are now the ``vout_data`` registers behind
+release-2's. The latest sinks were then the ``vout_data`` registers behind
 the clones of ``u_gate_video``, whose feed chains are padded with
-placement parasitics and routed longer; taking delay cells out of those
-chains after routing brought the spread from 0.79 to 0.57 ns on the flow's
-slow-corner extraction (runs/eco-5), which the flow does not yet do.
+placement parasitics and routed longer. Since release-4 the ECO stage takes
+delay cells out of those chains on the routed, extracted database (3 cells
+there), which gives 2.36 to 2.87 ns and a skew of 0.51 ns, within both
+caps (``make clock-insertion``, slow corner; 1.07 to 1.42 ns and 0.34 ns
+at the fast corner).
 
 Current-path stages
 ~~~~~~~~~~~~~~~~~~~

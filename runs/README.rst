@@ -343,3 +343,12 @@ gcell edges. Area is cells and macros, with the utilization of the core.
      - 0 markers (862 rules)
      - 2.52 (60%)
      - ``release-3.rst``
+   * - release-4
+     - the release run: make -j2 route from a clean checkout of 17739cd, then make -j2 signoff at 8052006 in the same folder (the first ECO session at 19216ac, a second-session start at 19216ac stopped); to GDS, views, the whole sign-off and the project's checks
+     - -1.18 / +0.24 (sign-off)
+     - -1.62
+     - met, +0.053 (fast), sign-off
+     - 5 first, 41 edges second (42)
+     - 0 markers (862 rules)
+     - 2.52 (60%)
+     - ``release-4.rst``

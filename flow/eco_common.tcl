@@ -176,7 +176,7 @@ proc electrical_violators {report_file} {
 # The line macros' input nets and the line stores' output nets cross the
 # rowless space around the macros, some by detours that the repair's
 # Steiner estimate does not see (release-3: A_DIN nets of 3 macros, 640 um
-# apart by the estimate, extracted at 0.32 pF; runs/eco-6). A buffer beside
+# apart by the estimate, extracted at 0.32 pF; runs/eco-7). A buffer beside
 # each macro input that misses its slew limit drives that pin alone; a
 # buffer beside each macro output that misses its capacitance limit takes
 # over the net's loads. Both sit in the pin channel beside the pins. A pin

@@ -32,8 +32,9 @@ then `make -j2 signoff SIGNOFF_FLAGS=--record` in the same folder at
 commit 8052006, whose stage stamps left synthesis to routing standing
 (their inputs are the same at both commits); its ECO stage's first session
 ran at 19216ac, whose inputs for it are those of 8052006 (runs/release-4).
-8052006's flow inputs are those of this release. Function-3 ran on the
-frozen RTL.
+This release's flow inputs are 8052006's but for one comment in
+`flow/eco_common.tcl` (a record's name, corrected after the run), which
+changes no result. Function-3 ran on the frozen RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|

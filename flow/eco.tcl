@@ -2,8 +2,8 @@
 # flow/eco_repair.tcl), extracted again in a session of its own, diodes
 # where its wires break the antenna ratio, then cell sizing for setup and
 # hold repair, and one reroute for both. Further rounds of diodes follow
-# while any net breaks the ratio. The result is measured with the same
-# extraction.
+# while any net breaks the ratio. Writes 5_eco2.odb, which is extracted
+# again before the third session (flow/eco_close.tcl) closes what is left.
 #
 # No design repair here: behind the diodes it read 46 nets over the fanout
 # limit of 8, and the buffer trees that it built for them, sized on a
@@ -51,12 +51,6 @@ for {set round 2} {$round <= 4} {incr round} {
   detailed_route -output_drc $build/eco_drc.rpt -droute_end_iter 15 -verbose 1
 }
 
-check_antennas -report_file $build/eco_antenna.rpt
-write_db $build/5_eco.odb
-stamp "extraction"
-extract eco
-slack_report "After the ECO, extracted at sign-off's RC corners"
-arrival_report "Clock arrivals after the ECO, slow corner" [arrivals]
-report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded > $build/eco_paths.rpt
-report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded >> $build/eco_paths.rpt
+check_antennas -report_file $build/eco2_antenna.rpt
+write_db $build/5_eco2.odb
 stamp "done"

@@ -58,7 +58,8 @@ STAGE_INPUTS_cts = flow/cts.tcl flow/clock_tree.tcl $(FLOW_SETUP) $(FLOW_SDC)
 STAGE_INPUTS_route = flow/route.tcl flow/global_route.tcl $(FLOW_SETUP) $(FLOW_SDC)
 ECO_COMMON = flow/eco_common.tcl flow/extract.tcl flow/global_route.tcl flow/clock_tree.tcl $(FLOW_SETUP) $(FLOW_SDC)
 STAGE_INPUTS_eco1 = flow/eco_repair.tcl $(ECO_COMMON)
-STAGE_INPUTS_eco = flow/eco.tcl $(ECO_COMMON)
+STAGE_INPUTS_eco2 = flow/eco.tcl $(ECO_COMMON)
+STAGE_INPUTS_eco = flow/eco_close.tcl $(ECO_COMMON)
 STAGE_INPUTS_final = flow/final.tcl $(FLOW_SETUP) $(FLOW_SDC)
 
 .PHONY: stage-inputs
@@ -90,18 +91,24 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb $(FLOW_BUILD)/stamps/cts.sha
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/4_cts.odb $(FLOW_BUILD)/stamps/route.sha
 	$(FLOW_RUN) env FLOW_THREADS=$(FLOW_LATE_THREADS) $(OPENROAD) -log $(FLOW_BUILD)/route.log flow/route.tcl
 
-# The ECO stage in two sessions, each reading an extraction made in a
-# session of its own (flow/extract.tcl): repair and reroute, then antenna
-# diodes, sizing and reroute
+# The ECO stage in three sessions, each reading an extraction made in a
+# session of its own (flow/extract.tcl): repair and reroute; antenna
+# diodes, sizing and reroute; then clock and electrical fixes, sizing,
+# reroute and the last antenna rounds
 $(FLOW_BUILD)/5_eco1.odb: $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/stamps/eco1.sha
 	$(FLOW_RUN) env FLOW_THREADS=$(FLOW_LATE_THREADS) EXTRACT_DB=5_route.odb EXTRACT_NAME=eco_routed \
 	  $(OPENROAD) -log $(FLOW_BUILD)/eco_extract.log flow/extract.tcl
 	$(FLOW_RUN) env FLOW_THREADS=$(FLOW_LATE_THREADS) $(OPENROAD) -log $(FLOW_BUILD)/eco_repair.log flow/eco_repair.tcl
 
-$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco1.odb $(FLOW_BUILD)/stamps/eco.sha
+$(FLOW_BUILD)/5_eco2.odb: $(FLOW_BUILD)/5_eco1.odb $(FLOW_BUILD)/stamps/eco2.sha
 	$(FLOW_RUN) env FLOW_THREADS=$(FLOW_LATE_THREADS) EXTRACT_DB=5_eco1.odb EXTRACT_NAME=eco1 \
 	  $(OPENROAD) -log $(FLOW_BUILD)/eco1_extract.log flow/extract.tcl
 	$(FLOW_RUN) env FLOW_THREADS=$(FLOW_LATE_THREADS) $(OPENROAD) -log $(FLOW_BUILD)/eco.log flow/eco.tcl
+
+$(FLOW_BUILD)/5_eco.odb: $(FLOW_BUILD)/5_eco2.odb $(FLOW_BUILD)/stamps/eco.sha
+	$(FLOW_RUN) env FLOW_THREADS=$(FLOW_LATE_THREADS) EXTRACT_DB=5_eco2.odb EXTRACT_NAME=eco2 \
+	  $(OPENROAD) -log $(FLOW_BUILD)/eco2_extract.log flow/extract.tcl
+	$(FLOW_RUN) env FLOW_THREADS=$(FLOW_LATE_THREADS) $(OPENROAD) -log $(FLOW_BUILD)/eco_close.log flow/eco_close.tcl
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/5_eco.odb $(FLOW_BUILD)/stamps/final.sha
 	$(FLOW_RUN) env FLOW_THREADS=$(FLOW_LATE_THREADS) $(OPENROAD) -log $(FLOW_BUILD)/final.log flow/final.tcl

@@ -36,6 +36,14 @@ This release's flow inputs are 8052006's but for one comment in
 `flow/eco_common.tcl` (a record's name, corrected after the run), which
 changes no result. Function-3 ran on the frozen RTL.
 
+Release-5 (runs/release-5) is the run of the ECO stage in three sessions:
+`make -j2 views` from a clean checkout of 865a811, then `make -j2 signoff
+SIGNOFF_FLAGS=--record` at f66414e, which committed its views. Its rows
+below name it; they come from the sign-off checks that had ended when its
+record was written. Its DRC, LVS, IR, power and project checks had not
+ended, so the rows for those still name release-4, whose layout differs
+from release-5's by the third ECO session's 62 cells and their wires.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | sustained rate, full load | 2.0 pixels a clock | 2.000 | function-3 (bench `full_load`) |
@@ -48,15 +56,15 @@ changes no result. Function-3 ran on the frozen RTL.
 | design area | | 2,521,374 um2, 60% of the core | release-4 |
 | global route overflow | none before detailed routing | 5 edges at the first global route, 42 (41 edges, one track over each at most) at the second | release-4 (the routed database is release-3's byte for byte) |
 | router violations | none | 0, after each of the ECO stage's detailed routes too | release-4 |
-| setup slack, slow corner, `func` | not negative | `pix_clk` -1.18 ns (2 endpoints, TNS -1.62 ns; the line macro `g_slot[2].u_low`'s `A_ADDR[6]` and `A_ADDR[4]`); `mem_clk` +0.24 ns; every other endpoint met; `shift` met | release-4 (sign-off) |
-| hold slack, all corners and modes | not negative | met: worst +0.053 ns (`pix_clk`, fast), +0.078 ns (`mem_clk`, fast), +0.147 ns at the slow corner, both modes | release-4 (sign-off) |
-| slew and capacitance | kit limits | 28 pins over the slew limit and 15 over the capacitance limit at the slow corner (4 and 4 typical, 2 and 0 fast) | release-4 (sign-off) |
+| setup slack, slow corner, `func` | not negative | `pix_clk` -0.315 ns (1 endpoint, `u_previous.u_line_buffer.tap_words[367]_reg`); every other endpoint met | release-5 (sign-off `slack`) |
+| hold slack, all corners and modes | not negative | met: worst +0.053 ns at the fast corner, +0.124 ns typical, +0.190 ns slow, both modes | release-5 (sign-off timing tables) |
+| slew and capacitance | kit limits | 7 pins over the slew limit and 2 over the capacitance limit at the slow corner (0 and 1 typical) | release-5 (sign-off `electrical`) |
 | `pix_clk` insertion delay, slow corner | at most 3.0 ns | 2.36 to 2.87 ns | release-4 (`make clock-insertion`) |
 | `pix_clk` skew, slow corner | at most 0.6 ns | 0.51 ns (0.34 ns at the fast corner) | release-4 |
 | `mem_clk` insertion and skew, slow corner | | 1.65 to 2.00 ns, skew 0.35 ns | release-4 |
-| register clock slew, typical corner | at most 150 ps | 250 ps (17 pins) | release-4 (sign-off) |
+| register clock slew, typical corner | at most 150 ps | 208 ps (1 pin) | release-5 (sign-off `clocks`) |
 | port skew, `pix_clk`, slow | at most 0.5 ns | 0.33 ns (0 of 162 port registers over) | release-4 (sign-off) |
-| antenna | no violation | 2 nets (ratios 235.5 and 214.5 against 200) | release-4 (sign-off) |
+| antenna | no violation | none | release-5 (sign-off `antenna`) |
 | DRC, kit deck with its extra rules | no marker | 0 markers (862 rules, 91 minutes) | release-4 (sign-off) |
 | LVS | clean | clean | release-4 (sign-off) |
 | static IR drop, five feed points a rail | at most 1.6% at full-load power | 12.7 mV on VDD (1.06%), 12.9 mV on VSS (1.07%); the worst feed point's area takes 67% of the budget | release-4 (sign-off; `scripts/ir_by_feed.py`) |

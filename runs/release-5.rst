@@ -185,10 +185,18 @@ Before and after, class by class
      - 2
      - 0
 
-What is open, and why: the worst setup path and the worst slew now sit on
-the line buffer's tap-selection gates (``sg13g2_nand3_1``), whose family
-has no larger cell; the buffer that the third session put at such a gate's
-output was placed beside it, yet the gate's own output still slews at 3.2
-ns, so the load that it drives before the buffer has not been read yet. The
-last late clock pin is a shadow-table register that no group buffer took
-(208 ps typical, under the session's slow-corner bound of 0.19 ns).
+What is open, and why: the worst setup path and the worst slew sit on the
+line buffer's tap-selection gates (``sg13g2_nand3_1``), whose family has no
+larger cell. The third session put a buffer at each such gate's output, but
+the legalization after it moved them far off: in ``5_eco.odb`` (read after
+the run), ``_14603_`` stands at (884.2, 1137.8) um and its buffer
+``driver_buf_640318`` (an ``sg13g2_buf_8`` after setup sizing) at (885.6,
+801.4) um, 336 um south; ``_13705_`` at (912.0, 1160.5) and
+``driver_buf_240314`` at (913.4, 1500.7), 340 um north. So the gate now
+drives 240 fF of wire to its buffer (3.24 ns of slew), and the path
+``tap_select[0]_reg`` to ``tap_words[367]_reg`` takes 2.59 ns in that gate
+alone. The next step is to place such a buffer where a legal site lies
+near the gate (or on the way to its loads) and to check the distance after
+legalization. The last late clock pin is a shadow-table register that no
+group buffer took (208 ps typical, under the session's slow-corner bound of
+0.19 ns).

@@ -353,11 +353,11 @@ gcell edges. Area is cells and macros, with the utilization of the core.
      - 2.52 (60%)
      - ``release-4.rst``
    * - release-5
-     - the release run: make -j2 views from a clean checkout of 865a811 (the ECO stage in three sessions), then make -j2 signoff at f66414e (its views committed) in the same folder; the record was written before the DRC, LVS, IR, power and project checks ended
+     - the release run: make -j2 views from a clean checkout of 865a811 (the ECO stage in three sessions), then make -j2 signoff at f66414e (its views committed) in the same folder; to GDS, views, the whole sign-off and the project's checks
      - -0.315 / met (sign-off)
      - -0.315
      - +0.149 (slow), +0.018 (fast), flow
      - not read
-     - not ended at writing
+     - 0 markers (3 of 3 items)
      - 2.52 (60%)
      - ``release-5.rst``

@@ -12,11 +12,12 @@ own, buffers late-slewing register clock groups, sizes up or buffers the
 drivers of the electrical misses, sizes for setup, repairs hold, reroutes
 and ends with antenna rounds (diodes, then gate area).
 
-This record was written while the second part ran: the sign-off checks
-below are those that had ended by 14:16 UTC. The DRC, LVS, IR, power and
-the project's checks (``make scan-shift``, ``workload-power``,
-``gating-share``, ``clock-insertion``, ``integration-check``) had not ended
-and have no figure here; ``runs/signoff.csv`` is not renewed by this run.
+The second part took 2,823 s and ended at SIGNOFF FAIL: 26 checks passed;
+antenna failed only because its pending row was still there (no net over
+the ratio; the row is removed); slack, clocks and electrical open;
+``record`` wrote 18 figures to ``runs/signoff.csv``. Every project check
+that ``make signoff`` runs passed. The clean run took 8,416 s, 2 h 20 min
+(part 1 5,593 s, part 2 2,823 s).
 
 Flow
 ----
@@ -112,13 +113,18 @@ to the picosecond, as the first two sessions' inputs are release-4's.
 The abstract LEF equals the committed one; both Liberty models differ from
 release-4's and were committed at f66414e, before the sign-off started.
 
-Sign-off, checks ended by 14:16 UTC
------------------------------------
+Sign-off
+--------
 
 ``signoff run signoff/tcon_od.toml -j 8 --record --out build/signoff/full``:
-lock, rebuilt, design, size, bench, coverage, structure, grid, crossings,
-equiv, parasitics, placement, corners, macros, constrained and exceptions
-passed; frozen not applicable; open on their pending rows:
+lock, rebuilt (the abstract LEF and both Liberty models equal to the
+committed ones), design, size, bench, coverage, mutants, rtl, gatesim,
+structure, grid, crossings, equiv, parasitics, placement, corners, macros,
+routing, sdc, constrained, exceptions, power, ir, drc (3 of 3 items, 2,812
+s, the kit's deck with its extra rules), lvs (11 of 11) and goals passed;
+frozen, levels, faults and record not applicable. IR drop by feed point
+(``scripts/ir_by_feed.py``): VDD at most 12.73 mV and VSS at most 12.93 mV,
+both at the centre feed point. Open or failed:
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +168,23 @@ Worst slack of each mode and corner, from the sign-off's timing tables
    * - shift, slow / typical / fast
      - +3.115 / +4.310 / +4.958
      - +0.190 / +0.124 / +0.053
+
+Project checks, run by ``make signoff`` on the final netlist and SPEF; all
+passed:
+
+- ``make scan-shift``: 0 mismatches through the 8 chains (longest 1,643);
+- ``make fourstate``: 0 of 16 control outputs unknown after reset;
+- ``make workload-power`` (typical corner): full load 89.107 mW (cells
+  85.990, SRAMs 3.117), partial load 34.137 mW (33.133, 1.004), idle
+  11.080 mW (11.078, 0.002); idle 12.88% and partial load 38.53% of
+  full-load standard-cell power; line macros on 19.17% of the full-load
+  cycles, even-line macros on 20.79%, none in idle;
+- ``make gating-share``: 98.12% (12,295 of 12,531);
+- ``make clock-insertion``: ``pix_clk`` slow 2.359 to 2.886 ns (skew 0.527
+  ns), fast 1.075 to 1.410 ns (0.335 ns); ``mem_clk`` slow 1.647 to 1.999
+  ns (0.352 ns), fast 0.723 to 0.878 ns (0.154 ns);
+- ``make integration-check`` and the mutants of these checks: passed (the
+  mutants failed as they must).
 
 Before and after, class by class
 --------------------------------

@@ -38,11 +38,13 @@ changes no result. Function-3 ran on the frozen RTL.
 
 Release-5 (runs/release-5) is the run of the ECO stage in three sessions:
 `make -j2 views` from a clean checkout of 865a811, then `make -j2 signoff
-SIGNOFF_FLAGS=--record` at f66414e, which committed its views. Its rows
-below name it; they come from the sign-off checks that had ended when its
-record was written. Its DRC, LVS, IR, power and project checks had not
-ended, so the rows for those still name release-4, whose layout differs
-from release-5's by the third ECO session's 62 cells and their wires.
+SIGNOFF_FLAGS=--record` at f66414e, which committed its views. It took 2 h 20 min
+and ended at SIGNOFF FAIL with slack (-0.315 ns, 1 endpoint), clocks (1
+pin, 208 ps) and electrical (7 slew, 2 capacitance pins) open; DRC (0
+markers), LVS, IR (12.93 mV at most) and every project check passed, with
+power, clock insertion and gating share within 0.02 mW, 0.016 ns and 0.01
+points of release-4's (runs/release-5). The rows that name release-5 come
+from it; the others still name release-4.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|

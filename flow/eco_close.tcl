@@ -206,7 +206,7 @@ proc put_cell {inst spot} {
 # 3.24 ns of slew). Where nothing is free within 60 um, make_room moves
 # cells out of the way first; then rows twice as far are searched, up to
 # 960 um.
-proc place_near {inst x y log {radius_um 60.0}} {
+proc place_near {inst x y log {radius_um 60.0} {escalate 1}} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set tx [expr {round($x * $dbu)}]
   set ty [expr {round($y * $dbu)}]
@@ -214,6 +214,9 @@ proc place_near {inst x y log {radius_um 60.0}} {
   set spot [free_spot $inst $width $tx $ty [expr {round($radius_um * $dbu)}]]
   if {$spot eq "" && $radius_um == 60.0} {
     set spot [make_room $inst $x $y $log]
+  }
+  if {$spot eq "" && !$escalate} {
+    return 0
   }
   if {$spot eq ""} {
     if {$radius_um >= 960} {
@@ -227,6 +230,7 @@ proc place_near {inst x y log {radius_um 60.0}} {
   puts $log [format "placed %s (%s) at %.2f %.2f, %.1f um from %.2f %.2f" [$inst getName] \
     [[$inst getMaster] getName] [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] \
     [expr {double($cost) / $dbu}] $x $y]
+  return 1
 }
 
 # Half-perimeter of the pins of a net other than those of inst, with inst's
@@ -254,13 +258,82 @@ proc net_hpwl {net inst x y} {
   return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
-# Free room for inst near (x, y) in full rows: move out of the way, one at a
-# time, the nearby cells that lose least wire by going to a free spot near
-# the middle of their own pins' nets. A cell that moves has no clock pin, no
-# port and no supply pin other than the rails, drives a path with at least
-# 0.3 ns of setup slack at the slow corner plus 3 ps for each micrometre of
-# wire that the move adds, and adds at most 150 um of wire. Returns the
-# spot for inst, or "" when eight moves gave none.
+# Whether a cell may move out of the way for make_room, and where to: a
+# placed cell that this round has not added or resized, with no clock pin,
+# no port and no tie, tap, fill, decap or diode master, whose nets lose at
+# most 150 um of wire when it goes to the nearest free spot (within 100 um)
+# to the middle of its nets' other pins, and which drives a path with at
+# least 0.3 ns of setup slack at the slow corner plus 3 ps for each
+# micrometre of wire that the move adds. {added_um slack spot} or "".
+proc movable {cell} {
+  if {[dict exists $::movable_cache $cell]} {
+    return [dict get $::movable_cache $cell]
+  }
+  set result ""
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set master [$cell getMaster]
+  if {[$cell getPlacementStatus] eq "PLACED" && ![dict exists $::fresh [$cell getName]]
+      && ![regexp {tap|fill|decap|antenna|tie} [$master getName]] && ![$master isBlock]} {
+    set nets {}
+    set ok 1
+    set sx 0.0
+    set sy 0.0
+    set n 0
+    set output ""
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+        set ok 0
+        break
+      }
+      if {[$iterm isOutputSignal]} {
+        set output $iterm
+      }
+      lappend nets $net
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $cell} {
+          lassign [$other getAvgXY] has px py
+          if {$has} {
+            set sx [expr {$sx + $px}]
+            set sy [expr {$sy + $py}]
+            incr n
+          }
+        }
+      }
+    }
+    if {$ok && $output ne "" && $n > 0} {
+      set cw [$master getWidth]
+      # its own place counts as taken, so that the spot lies elsewhere
+      set spot [free_spot "" $cw [expr {round($sx / $n)}] [expr {round($sy / $n)}] [expr {100 * $dbu}]]
+      if {$spot ne ""} {
+        lassign $spot cost nx ny
+        lassign [$cell getLocation] x0 y0
+        set added 0
+        foreach net $nets {
+          set added [expr {$added + [net_hpwl $net $cell [expr {$nx + $cw / 2}] $ny] \
+            - [net_hpwl $net $cell [expr {$x0 + $cw / 2}] $y0]}]
+        }
+        set added_um [expr {double($added) / $dbu}]
+        set slack [get_property [sta_pin $output] slack_max]
+        if {$added_um <= 150 && $slack >= 0.3 + 0.003 * max($added_um, 0)} {
+          set result [list $added_um $slack $spot]
+        }
+      }
+    }
+  }
+  dict set ::movable_cache $cell $result
+  return $result
+}
+
+# Free room for inst near (x, y) in full rows: of every row segment of
+# inst's width whose left end lies within 40 um of x, in the rows within
+# 12 um of y, the one whose cells all may move (movable) at the least cost
+# (the wire that their moves add, plus half the segment's distance from
+# (x, y)) is cleared, each of its cells going to its own free spot, and
+# inst's spot is returned; "" when no segment can be cleared.
 proc make_room {inst x y log} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -269,104 +342,87 @@ proc make_room {inst x y log} {
   set width [[$inst getMaster] getWidth]
   set window_x [expr {40 * $dbu}]
   set window_y [expr {12 * $dbu}]
-  for {set move 1} {$move <= 8} {incr move} {
-    set best ""
-    set candidates {}
-    for {set b [expr {($tx - $window_x) / $::bin_dbu - 1}]} {$b <= ($tx + $window_x) / $::bin_dbu} {incr b} {
-      foreach row $::rows {
-        lassign $row row_y
-        if {abs($row_y - $ty) <= $window_y + $::bin_dbu && [dict exists $::cell_bins "$row_y $b"]} {
-          lappend candidates {*}[dict get $::cell_bins "$row_y $b"]
-        }
-      }
+  set ::movable_cache {}
+  set best ""
+  foreach row $::rows {
+    lassign $row row_y row_top rx0 rx1 site_w orient
+    if {abs($row_y - $ty) > $window_y || $rx1 <= $tx - $window_x || $rx0 >= $tx + $window_x} {
+      continue
     }
-    foreach cell $candidates {
-      lassign [dict get $::cell_boxes $cell] x0 y0 x1 y1
-      if {$cell eq $inst || abs(($x0 + $x1) / 2 - $tx) > $window_x || abs(($y0 + $y1) / 2 - $ty) > $window_y
-          || [$cell getPlacementStatus] ne "PLACED"} {
-        continue
-      }
-      set master [$cell getMaster]
-      if {[regexp {tap|fill|decap|antenna|tie} [$master getName]] || [$master isBlock]} {
-        continue
-      }
-      set nets {}
-      set ok 1
-      set sx 0.0
-      set sy 0.0
-      set n 0
-      set output ""
-      foreach iterm [$cell getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-          continue
-        }
-        set type [$net getSigType]
-        if {$type in {POWER GROUND}} {
-          continue
-        }
-        if {$type ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
-          set ok 0
-          break
-        }
-        if {[$iterm isOutputSignal]} {
-          set output $iterm
-        }
-        lappend nets $net
-        foreach other [$net getITerms] {
-          if {[$other getInst] ne $cell} {
-            lassign [$other getAvgXY] has px py
-            if {$has} {
-              set sx [expr {$sx + $px}]
-              set sy [expr {$sy + $py}]
-              incr n
-            }
+    # cells of the row near the window, by left edge
+    set cells {}
+    for {set b [expr {($tx - $window_x - $width) / $::bin_dbu - 1}]} {$b <= ($tx + $window_x + $width) / $::bin_dbu} {incr b} {
+      if {[dict exists $::cell_bins "$row_y $b"]} {
+        foreach cell [dict get $::cell_bins "$row_y $b"] {
+          if {$cell ne $inst} {
+            lappend cells [list {*}[dict get $::cell_boxes $cell] $cell]
           }
         }
       }
-      if {!$ok || $output eq "" || $n == 0} {
-        continue
-      }
-      set cw [$master getWidth]
-      set spot [free_spot $cell $cw [expr {round($sx / $n)}] [expr {round($sy / $n)}] [expr {100 * $dbu}]]
-      if {$spot eq ""} {
-        continue
-      }
-      lassign $spot cost nx ny
-      set added 0
-      foreach net $nets {
-        set added [expr {$added + [net_hpwl $net $cell [expr {$nx + $cw / 2}] $ny] \
-          - [net_hpwl $net $cell [expr {$x0 + $cw / 2}] $y0]}]
-      }
-      set added_um [expr {double($added) / $dbu}]
-      if {$added_um > 150} {
-        continue
-      }
-      set slack [get_property [sta_pin $output] slack_max]
-      if {$slack < 0.3 + 0.003 * max($added_um, 0)} {
-        continue
-      }
-      set score [expr {$added_um + 0.5 * double(abs(($x0 + $x1) / 2 - $tx)) / $dbu}]
-      if {$best eq "" || $score < [lindex $best 0]} {
-        set best [list $score $cell $spot $added_um $slack]
+    }
+    set cells [lsort -integer -index 0 $cells]
+    # segment starts: the window's sites from the left end of each cell
+    set starts {}
+    foreach c $cells {
+      set s [lindex $c 0]
+      if {$s >= $rx0 && $s + $width <= $rx1 && abs($s + $width / 2 - $tx) <= $window_x} {
+        lappend starts $s
       }
     }
-    if {$best eq ""} {
-      puts $log "make room for [$inst getName]: no cell near $x $y can move"
-      return ""
-    }
-    lassign $best score cell spot added_um slack
-    lassign $spot cost nx ny
-    put_cell $cell $spot
-    puts $log [format "make room for %s: %s (%s, %.3f ns) to %.2f %.2f, %.1f um more wire" \
-      [$inst getName] [$cell getName] [[$cell getMaster] getName] $slack \
-      [expr {double($nx) / $dbu}] [expr {double($ny) / $dbu}] $added_um]
-    set spot [free_spot $inst $width $tx $ty [expr {60 * $dbu}]]
-    if {$spot ne ""} {
-      return $spot
+    foreach s $starts {
+      set cost [expr {0.5 * double(abs($s + $width / 2 - $tx) + abs($row_y - $ty)) / $dbu}]
+      set victims {}
+      set ok 1
+      foreach c $cells {
+        lassign $c cx0 cy0 cx1 cy1 cell
+        if {$cx1 <= $s || $cx0 >= $s + $width} {
+          continue
+        }
+        set move [movable $cell]
+        if {$move eq ""} {
+          set ok 0
+          break
+        }
+        set cost [expr {$cost + max([lindex $move 0], 0)}]
+        lappend victims $cell
+      }
+      if {$ok && ($best eq "" || $cost < [lindex $best 0])} {
+        set best [list $cost $s $row_y $row_top $victims]
+      }
     }
   }
-  return ""
+  if {$best eq ""} {
+    puts $log "make room for [$inst getName]: no row segment near $x $y can be cleared"
+    return ""
+  }
+  lassign $best cost s row_y row_top victims
+  # the segment is held while its cells find their own spots
+  dict set ::cell_boxes reserved [list $s $row_y [expr {$s + $width}] $row_top]
+  dict lappend ::cell_bins "$row_y [expr {$s / $::bin_dbu}]" reserved
+  foreach cell $victims {
+    lassign [$cell getLocation] ox oy
+    set master [$cell getMaster]
+    set box [dict get $::cell_boxes $cell]
+    set cw [$master getWidth]
+    lassign [movable $cell] added_um slack spot
+    # the spot again, now that other cells may have taken it
+    lassign $spot c0 nx ny
+    set spot [free_spot $cell $cw [expr {$nx + $cw / 2}] $ny [expr {100 * $dbu}]]
+    if {$spot eq ""} {
+      utl::error FLW 68 "[$cell getName] lost its free spot"
+    }
+    put_cell $cell $spot
+    lassign $spot c0 nx ny
+    puts $log [format "make room for %s: %s (%s, %.3f ns) to %.2f %.2f, %.1f um more wire" \
+      [$inst getName] [$cell getName] [$master getName] $slack \
+      [expr {double($nx) / $dbu}] [expr {double($ny) / $dbu}] $added_um]
+  }
+  index_remove reserved
+  set spot [free_spot $inst $width $tx $ty [expr {60 * $dbu}]]
+  if {$spot eq ""} {
+    utl::error FLW 69 "make room for [$inst getName]: the cleared segment does not hold it"
+  }
+  return $spot
 }
 
 # Each macro's outline with its halo, for place_near
@@ -398,6 +454,8 @@ proc macro_boxes {} {
 proc place_changed {before log} {
   set placed 0
   index_cells
+  set changed {}
+  set ::fresh {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "LOCKED" || [[$inst getMaster] isBlock]} {
       continue
@@ -406,10 +464,29 @@ proc place_changed {before log} {
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
       continue
     }
+    lappend changed $inst
+    dict set ::fresh $name 1
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach inst $changed {
     set box [$inst getBBox]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    place_near $inst [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
-      [expr {double([$box yMin]) / $dbu}] $log
+    set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+    set y [expr {double([$box yMin]) / $dbu}]
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+      # A resized cell that finds no room within 60 um keeps its old size
+      if {![place_near $inst $x $y $log 60.0 0]} {
+        set old [lindex [dict get $before $name] 0]
+        puts $log "no room for $name as [[$inst getMaster] getName] within 60 um: back to $old"
+        replace_cell $name $old
+        index_remove $inst
+        index_add $inst
+        dict unset ::fresh $name
+        continue
+      }
+    } else {
+      place_near $inst $x $y $log
+    }
     incr placed
   }
   return $placed

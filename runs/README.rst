@@ -361,3 +361,12 @@ gcell edges. Area is cells and macros, with the utilization of the core.
      - 0 markers (3 of 3 items)
      - 2.52 (60%)
      - ``release-5.rst``
+   * - eco-10 (reverted)
+     - make -j2 views from a clean checkout of 88ca837 then ccd8731: the ECO stage's third session with its cells placed by script and room made in full channel rows; stopped after the flow's views, no sign-off
+     - -0.849 / +0.184 (flow's extraction)
+     -
+     - +0.147 (slow), +0.025 (fast), flow
+     - not read
+     - not run
+     - 2.52 (60%)
+     - ``eco-10.rst``

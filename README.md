@@ -44,7 +44,11 @@ pin, 208 ps) and electrical (7 slew, 2 capacitance pins) open; DRC (0
 markers), LVS, IR (12.93 mV at most) and every project check passed, with
 power, clock insertion and gating share within 0.02 mW, 0.016 ns and 0.01
 points of release-4's (runs/release-5). The rows that name release-5 come
-from it; the others still name release-4.
+from it; the others still name release-4. A later run, eco-10, placed the
+third session's cells by script and made room in the full channel rows; it
+came out worse by the flow's own extraction (-0.849 ns, 7 slew and 10
+capacitance misses, 3 antenna nets), was reverted and had no sign-off run
+(runs/eco-10).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|

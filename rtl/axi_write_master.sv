@@ -2,8 +2,10 @@
 // A line header starts the line's bursts of up to 16 beats at 128-byte steps, each address issued
 // once the previous one is accepted and fewer than eight bursts await a response. Beats go out as
 // they arrive, never ahead of their burst's address. At a frame end mark the master waits for the
-// frame's responses and reports whether any was an error. When the pix side drops its link, every
-// addressed burst is completed with zero-strobe beats and every response is taken before new work.
+// frame's responses and reports whether any was an error. The response of a line's last burst is
+// reported as that line's answer, ahead of its frame's outcome, so that the pix side reads a line
+// only after its write has been answered. When the pix side drops its link, every addressed burst
+// is completed with zero-strobe beats and every response is taken before new work.
 module axi_write_master (
   input  logic        mem_clk,
   input  logic        mem_reset_n,
@@ -15,8 +17,9 @@ module axi_write_master (
   input  logic        fifo_link_up,
   output logic        fifo_pop,
 
-  // frame outcome FIFO write side
+  // outcome FIFO write side: line answers and frame outcomes
   output logic        outcome_push,
+  output logic        outcome_line,
   output logic        outcome_error,
   input  logic        outcome_full,
 
@@ -77,10 +80,20 @@ module axi_write_master (
   logic [3:0]  mark_responses;
   logic        draining;
   logic        drain_done;
+  logic [7:0]  line_ends;
+  logic [2:0]  issue_pointer;
+  logic [2:0]  answer_pointer;
+  logic        outcome_ready;
+  logic        line_answer;
+  logic [3:0]  lines_before;
+  logic [3:0]  lines_after;
+  logic        line_push;
+  logic        frame_push;
 
   // Root gate
   assign gate_enable = ~fifo_empty | ~fifo_link_up | draining | axi_awvalid | axi_wvalid
-                       | (outstanding != 4'd0) | (data_beats_left != 9'd0) | mark_pending | ~axi_bready;
+                       | (outstanding != 4'd0) | (data_beats_left != 9'd0) | mark_pending | ~axi_bready
+                       | (lines_before != 4'd0) | (lines_after != 4'd0);
 
   clock_gate u_gate_axi_write (
     .clk         (mem_clk),
@@ -209,12 +222,51 @@ module axi_write_master (
   assign fifo_pop = take_header | take_mark | (load_beat & ~draining);
   assign axi_wstrb = {{4{output_strobe[1]}}, {4{output_strobe[0]}}};
 
-  // Responses and frame outcome
+  // Responses, line answers and frame outcome. Every response is taken at once. A line answer
+  // counts before the frame outcome that waits for the FIFO, or after it when it is the next
+  // frame's, so the entries leave in the order of the responses. A count that saturates loses an
+  // answer, which only delays that line's reads until the frame's outcome.
   assign response = axi_bvalid & axi_bready;
   assign response_error = response & (axi_bresp != 2'b00);
-  assign outcome_push = mark_pending & (mark_responses == 4'd0) & ~outcome_full & ~draining;
+  assign outcome_ready = mark_pending & (mark_responses == 4'd0);
+  assign line_answer = response & line_ends[answer_pointer] & fifo_link_up & ~draining;
+  assign line_push = (lines_before != 4'd0) & ~outcome_full & ~draining;
+  assign frame_push = outcome_ready & (lines_before == 4'd0) & ~outcome_full & ~draining;
+  assign outcome_push = line_push | frame_push;
+  assign outcome_line = (lines_before != 4'd0);
   assign drain_done = draining & fifo_link_up & ~axi_awvalid & ~axi_wvalid & ~skid_valid
                       & (open_bursts == 4'd0) & (outstanding == 4'd0);
+
+  // Which addressed bursts end their line, in the order of the responses (at most eight outstanding)
+  always_ff @(posedge clk or negedge mem_reset_n) begin
+    if (!mem_reset_n) begin
+      line_ends <= '0;
+      issue_pointer <= '0;
+      answer_pointer <= '0;
+      lines_before <= '0;
+      lines_after <= '0;
+    end else begin
+      if (new_burst) begin
+        line_ends[issue_pointer] <= (address_beats_left == {4'b0, burst_beats});
+        issue_pointer <= issue_pointer + 3'd1;
+      end
+      if (response) begin
+        answer_pointer <= answer_pointer + 3'd1;
+      end
+
+      if (!fifo_link_up || draining) begin
+        lines_before <= '0;
+        lines_after <= '0;
+      end else if (frame_push) begin
+        lines_before <= lines_after + {3'b0, line_answer & (lines_after != 4'd15)};
+        lines_after <= '0;
+      end else begin
+        lines_before <= lines_before - {3'b0, line_push}
+                        + {3'b0, line_answer & ~outcome_ready & (lines_before != 4'd15)};
+        lines_after <= lines_after + {3'b0, line_answer & outcome_ready & (lines_after != 4'd15)};
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge mem_reset_n) begin
     if (!mem_reset_n) begin
@@ -245,7 +297,7 @@ module axi_write_master (
         outcome_error <= frame_error | response_error;
         frame_error <= 1'b0;
       end else begin
-        if (outcome_push) begin
+        if (frame_push) begin
           mark_pending <= 1'b0;
         end
         if (mark_pending && mark_responses != 4'd0) begin

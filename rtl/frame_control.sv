@@ -28,6 +28,7 @@ module frame_control #(
   input  logic                 write_frame,
   input  logic                 line_cut,
   output logic                 write_buffer,
+  output logic                 open_buffer,
 
   // read path
   output logic                 fetch_valid,
@@ -58,6 +59,8 @@ module frame_control #(
   input  logic                 write_overrun,
   input  logic                 write_outcome_valid,
   input  logic                 write_outcome_error,
+  input  logic                 write_line_answered,
+  input  logic                 write_overrun_buffer,
   input  logic                 write_link_up
 );
 
@@ -78,6 +81,7 @@ module frame_control #(
   logic [10:1]   record_height [2];
   logic [1:0]    awaiting;
   logic          discard;
+  logic [9:0]    answered;
 
   logic          current_buffer;
   logic          frame_written;
@@ -107,7 +111,9 @@ module frame_control #(
   logic          boundary_start;
   logic          window_packet;
   logic          restart_start;
+  logic          restart_keep;
   logic          rollback;
+  logic          line_answered;
   logic          read_error_live;
   logic          stop_registered;
   logic          stop;
@@ -123,6 +129,7 @@ module frame_control #(
   logic          open_write;
   logic          close_write;
   logic          write_failed;
+  logic          overrun_failed;
   logic          read_failed;
   logic          outcome_target;
   logic          outcome_take;
@@ -206,7 +213,12 @@ module frame_control #(
 
   // Fetch scheduling
   assign outstanding = {1'b0, live} + {1'b0, stale};
-  assign fetch_valid = reference_active & (hold == 2'd0)
+  // A line of a record whose outcome is still due is read only after its write has been answered:
+  // AXI orders nothing between the read and the write channel
+  assign line_answered = (read_state == RECORD_WRITTEN)
+                       | (awaiting[read_buffer] & (outcome_target == read_buffer) & !discard
+                          & (fetch_line < answered));
+  assign fetch_valid = reference_active & (hold == 2'd0) & line_answered
                      & (fetch_line < read_lines)
                      & (fetch_line < fetch_limit)
                      & (outstanding < 3'd2);
@@ -239,8 +251,11 @@ module frame_control #(
   assign done_live = fetch_done & (stale == 2'd0) & (live != 2'd0);
   assign live_after = live + {1'b0, issue} - {1'b0, done_live};
   assign stale_after = stale - {1'b0, done_stale};
-  assign retire = last_line_done | stop | (window_packet & !(restart_start & !rollback));
-  assign reset_lines = last_line_done | (restart_start & rollback);
+  // A restart keeps the fetched lines only when the path is running and no slot has been reused;
+  // a stopped path has retired its requests, so it starts again from line 0
+  assign restart_keep = restart_start & !rollback & reference_active;
+  assign retire = last_line_done | stop | (window_packet & !restart_keep);
+  assign reset_lines = last_line_done | (restart_start & !restart_keep);
 
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
@@ -290,6 +305,9 @@ module frame_control #(
     end
   end
 
+  // The buffer of the frame being written, for the packer to tag its overflows with
+  assign open_buffer = current_buffer;
+
   // Previous path settings
   assign prev_width = {record_width[read_buffer], 3'b000};
   assign prev_height = {record_height[read_buffer], 1'b0};
@@ -298,7 +316,9 @@ module frame_control #(
   // Record events
   assign open_write = frame_start & write_frame;
   assign close_write = last_line_done & current_open;
-  assign write_failed = frame_written & (write_overrun | line_cut | (frame_start & (current_state == RECORD_OPEN)));
+  assign write_failed = frame_written & (line_cut | (frame_start & (current_state == RECORD_OPEN)));
+  // An overflow fails the frame the packer was writing, which may have ended already
+  assign overrun_failed = write_overrun;
   assign read_failed = read_error_live & read_valid;
 
   // Outcomes arrive in the order the frames were opened. The older awaiting record is the one
@@ -318,6 +338,7 @@ module frame_control #(
       end
       awaiting <= 2'b00;
       discard <= 1'b0;
+      answered <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         // Fields of the next buffer are taken at every frame start: nothing reads them until it is opened
@@ -331,7 +352,7 @@ module frame_control #(
           record_state[b] <= RECORD_OPEN;
         end else if (!write_link_up & ((record_state[b] == RECORD_OPEN) | (record_state[b] == RECORD_CLOSED))) begin
           record_state[b] <= RECORD_FAILED;
-        end else if (write_failed & (current_buffer == 1'(b))
+        end else if (((write_failed & (current_buffer == 1'(b))) | (overrun_failed & (write_overrun_buffer == 1'(b))))
                      & ((record_state[b] == RECORD_OPEN) | (record_state[b] == RECORD_CLOSED))) begin
           record_state[b] <= RECORD_FAILED;
         end else if (read_failed & (read_buffer == 1'(b))) begin
@@ -349,6 +370,14 @@ module frame_control #(
         end else if (outcome_take & (outcome_target == 1'(b))) begin
           awaiting[b] <= 1'b0;
         end
+      end
+
+      // Reference lines answered of the oldest awaiting record, counted until its outcome arrives;
+      // the lines of an outcome that will be dropped are not counted
+      if (!write_link_up | write_outcome_valid) begin
+        answered <= '0;
+      end else if (write_line_answered & !discard & (|awaiting)) begin
+        answered <= answered + 10'd1;
       end
 
       // A buffer reopened before its old outcome arrived: that outcome is the next one and is dropped

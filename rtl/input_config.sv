@@ -60,6 +60,7 @@ module input_config #(
   input  logic                 late_fetch,
   input  logic                 read_error,
   input  logic                 write_overrun,
+  input  logic                 write_overrun_buffer,
   input  logic                 write_outcome_valid,
   input  logic                 write_outcome_error,
   input  logic                 write_link_up,
@@ -266,7 +267,7 @@ module input_config #(
       table_load <= frame_starting & table_pending;
       if (frame_starting) begin
         write_frame <= next_write & write_link_up;
-      end else if (cut_now | write_overrun | !write_link_up) begin
+      end else if (cut_now | (write_overrun & (write_overrun_buffer != write_buffer)) | !write_link_up) begin
         write_frame <= 1'b0;
       end
     end

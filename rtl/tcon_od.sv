@@ -157,6 +157,9 @@ module tcon_od #(
   logic [95:0]         word;
   logic                write_close;
   logic                write_overrun;
+  logic                write_overrun_buffer;
+  logic                write_line_answered;
+  logic                open_buffer;
   logic                write_outcome_valid;
   logic                write_outcome_error;
   logic                write_link_up;
@@ -204,6 +207,7 @@ module tcon_od #(
     .late_fetch          (late_fetch),
     .read_error          (read_error),
     .write_overrun       (write_overrun),
+    .write_overrun_buffer (write_overrun_buffer),
     .write_outcome_valid (write_outcome_valid),
     .write_outcome_error (write_outcome_error),
     .write_link_up       (write_link_up),
@@ -236,6 +240,7 @@ module tcon_od #(
     .write_frame         (write_frame),
     .line_cut            (line_cut),
     .write_buffer        (write_buffer),
+    .open_buffer         (open_buffer),
     .fetch_valid         (fetch_valid),
     .fetch_address       (fetch_address),
     .fetch_beats         (fetch_beats),
@@ -258,6 +263,8 @@ module tcon_od #(
     .write_overrun       (write_overrun),
     .write_outcome_valid (write_outcome_valid),
     .write_outcome_error (write_outcome_error),
+    .write_line_answered (write_line_answered),
+    .write_overrun_buffer (write_overrun_buffer),
     .write_link_up       (write_link_up)
   );
 
@@ -378,11 +385,14 @@ module tcon_od #(
     .line_beats          (line_beats),
     .word_valid          (word_valid),
     .word                (word),
+    .frame_buffer        (open_buffer),
     .write_close         (write_close),
     .line_cut            (line_cut),
     .write_overrun       (write_overrun),
+    .write_overrun_buffer (write_overrun_buffer),
     .write_outcome_valid (write_outcome_valid),
     .write_outcome_error (write_outcome_error),
+    .write_line_answered (write_line_answered),
     .write_link_up       (write_link_up),
     .axi_awaddr          (axi_awaddr),
     .axi_awlen           (axi_awlen),

@@ -2,7 +2,8 @@
 // Each reference line is a header {beat count, line address} followed by exactly that many beats,
 // two words making three beats, and each written frame ends with a frame end mark. A beat that
 // finds the FIFO full, or a cut line, abandons the frame: the rest of the open line is sent as pad
-// beats, then the mark, and nothing more until the next frame begins.
+// beats, then the mark, and nothing more until the next frame begins. Only a full FIFO is reported
+// as an overrun, with the buffer of the frame it abandons; the frame controller reports a cut line.
 module write_packer (
   input  logic         pix_clk,
   input  logic         pix_reset_n,
@@ -11,6 +12,7 @@ module write_packer (
   // from the encoder
   input  logic         frame_begin,
   input  logic         frame_write,
+  input  logic         frame_buffer,
   input  logic         line_begin,
   input  logic [31:12] line_address,
   input  logic [8:0]   line_beats,
@@ -21,6 +23,7 @@ module write_packer (
   input  logic         write_close,
   input  logic         line_cut,
   output logic         write_overrun,
+  output logic         overrun_buffer,
 
   // write FIFO
   output logic         fifo_push,
@@ -122,6 +125,7 @@ module write_packer (
       pad_count <= '0;
       mark_count <= '0;
       write_overrun <= 1'b0;
+      overrun_buffer <= 1'b0;
     end else if (!fifo_link_up) begin
       // The mem side has dropped or will drop everything queued, so the frame is given up silently
       writing <= 1'b0;
@@ -134,6 +138,7 @@ module write_packer (
     end else begin
       if (frame_begin) begin
         writing <= frame_write;
+        overrun_buffer <= frame_buffer;
       end else if (end_frame) begin
         writing <= 1'b0;
       end
@@ -167,9 +172,10 @@ module write_packer (
 
       pad_count <= pad_count + (end_frame ? beats_left : 9'd0) - {8'b0, push_pad};
       mark_count <= mark_count + {1'b0, end_frame} - {1'b0, push_mark};
-      write_overrun <= abandon;
+      write_overrun <= abandon & ~line_cut;
 
-      // Words of one line are four cycles apart and lines are far apart
+      // Words of one line are four cycles apart, and the events arrive behind the words of the
+      // lines before them
       assert (!(writing && pending && (line_begin || word_valid)));
       assert (!(writing && line_begin && word_valid));
     end

@@ -16,11 +16,14 @@ module write_path (
   input  logic [95:0]  word,
 
   // frame controller
+  input  logic         frame_buffer,
   input  logic         write_close,
   input  logic         line_cut,
   output logic         write_overrun,
+  output logic         write_overrun_buffer,
   output logic         write_outcome_valid,
   output logic         write_outcome_error,
+  output logic         write_line_answered,
   output logic         write_link_up,
 
   // AXI write
@@ -50,25 +53,74 @@ module write_path (
   logic        head_link_up;
 
   logic        outcome_push;
+  logic        outcome_line;
   logic        outcome_error;
+  logic [1:0]  outcome_data;
   logic        outcome_full;
   logic        outcome_empty;
   logic        outcome_link_up;
+
+  // Frame and line events reach the packer EVENT_DELAY cycles late, behind the encoder's words of
+  // the lines before them: a line's last word leaves the encoder at most eleven cycles after the
+  // line's last pair, a header or frame begin at least two cycles after it plus this delay
+  localparam int EVENT_DELAY = 9;
+
+  logic [EVENT_DELAY-1:0] delay_frame_begin;
+  logic [EVENT_DELAY-1:0] delay_frame_write;
+  logic [EVENT_DELAY-1:0] delay_frame_buffer;
+  logic [EVENT_DELAY-1:0] delay_line_begin;
+  logic [EVENT_DELAY-1:0] delay_write_close;
+  logic [EVENT_DELAY-1:0] delay_line_cut;
+  logic                   delay_clk;
+  logic                   delay_enable;
+
+  // Every delayed event is a one-cycle pulse, so the delay line runs only while one is in it
+  assign delay_enable = frame_begin | line_begin | write_close | line_cut
+                        | (|delay_frame_begin) | (|delay_line_begin) | (|delay_write_close) | (|delay_line_cut);
+
+  clock_gate u_gate_events (
+    .clk         (pix_clk),
+    .enable      (delay_enable),
+    .test_enable (scan_en),
+    .gated_clk   (delay_clk)
+  );
+
+  // The encoder keeps a line's address and beat count until the next odd line's first pair, at
+  // least ten cycles on, so the packer reads them there when the delayed line begin arrives
+  always_ff @(posedge delay_clk or negedge pix_reset_n) begin
+    if (!pix_reset_n) begin
+      delay_frame_begin <= '0;
+      delay_frame_write <= '0;
+      delay_frame_buffer <= '0;
+      delay_line_begin <= '0;
+      delay_write_close <= '0;
+      delay_line_cut <= '0;
+    end else begin
+      delay_frame_begin <= {delay_frame_begin[EVENT_DELAY-2:0], frame_begin};
+      delay_frame_write <= {delay_frame_write[EVENT_DELAY-2:0], frame_begin & frame_write};
+      delay_frame_buffer <= {delay_frame_buffer[EVENT_DELAY-2:0], frame_begin & frame_buffer};
+      delay_line_begin <= {delay_line_begin[EVENT_DELAY-2:0], line_begin};
+      delay_write_close <= {delay_write_close[EVENT_DELAY-2:0], write_close};
+      delay_line_cut <= {delay_line_cut[EVENT_DELAY-2:0], line_cut};
+    end
+  end
 
   write_packer u_write_packer (
     .pix_clk       (pix_clk),
     .pix_reset_n   (pix_reset_n),
     .scan_en       (scan_en),
-    .frame_begin   (frame_begin),
-    .frame_write   (frame_write),
-    .line_begin    (line_begin),
+    .frame_begin   (delay_frame_begin[EVENT_DELAY-1]),
+    .frame_write   (delay_frame_write[EVENT_DELAY-1]),
+    .frame_buffer  (delay_frame_buffer[EVENT_DELAY-1]),
+    .line_begin    (delay_line_begin[EVENT_DELAY-1]),
     .line_address  (line_address),
     .line_beats    (line_beats),
     .word_valid    (word_valid),
     .word          (word),
-    .write_close   (write_close),
-    .line_cut      (line_cut),
+    .write_close   (delay_write_close[EVENT_DELAY-1]),
+    .line_cut      (delay_line_cut[EVENT_DELAY-1]),
     .write_overrun (write_overrun),
+    .overrun_buffer (write_overrun_buffer),
     .fifo_push     (push),
     .fifo_data     (push_data),
     .fifo_full     (fifo_full),
@@ -103,6 +155,7 @@ module write_path (
     .fifo_link_up  (head_link_up),
     .fifo_pop      (pop),
     .outcome_push  (outcome_push),
+    .outcome_line  (outcome_line),
     .outcome_error (outcome_error),
     .outcome_full  (outcome_full),
     .axi_awaddr    (axi_awaddr),
@@ -121,27 +174,30 @@ module write_path (
     .axi_bready    (axi_bready)
   );
 
-  // Frame outcomes, one entry per frame end mark, taken as soon as they arrive
+  // Line answers and frame outcomes, one entry per answered line and per frame end mark, taken as
+  // soon as they arrive
   async_fifo #(
-    .WIDTH      (1),
+    .WIDTH      (2),
     .DEPTH_LOG2 (2)
   ) u_outcome_fifo (
     .wr_clk     (mem_clk),
     .wr_rst_n   (mem_reset_n),
     .wr_push    (outcome_push),
-    .wr_data    (outcome_error),
+    .wr_data    ({outcome_line, outcome_error}),
     .wr_full    (outcome_full),
     .wr_free    (),
     .wr_link_up (),
     .rd_clk     (pix_clk),
     .rd_rst_n   (pix_reset_n),
     .rd_pop     (~outcome_empty),
-    .rd_data    (write_outcome_error),
+    .rd_data    (outcome_data),
     .rd_empty   (outcome_empty),
     .rd_link_up (outcome_link_up)
   );
 
-  assign write_outcome_valid = ~outcome_empty;
+  assign write_outcome_valid = ~outcome_empty & ~outcome_data[1];
+  assign write_line_answered = ~outcome_empty & outcome_data[1];
+  assign write_outcome_error = outcome_data[0];
   assign write_link_up = fifo_link_up & outcome_link_up;
 
 endmodule

@@ -60,9 +60,10 @@ module write_path (
   logic        outcome_empty;
   logic        outcome_link_up;
 
-  // Frame and line events reach the packer EVENT_DELAY cycles late, behind the encoder's words of
-  // the lines before them: a line's last word leaves the encoder at most eleven cycles after the
-  // line's last pair, a header or frame begin at least two cycles after it plus this delay
+  // Frame and line events reach the packer EVENT_DELAY cycles late, in the order of the input. A
+  // word leaves the encoder nine cycles after its last pair is in the input register, so a frame
+  // begin or cut (two cycles after the pair that follows) needs 8 or more, and a header must still
+  // come before the line's first word, twelve cycles after its first pair, which allows 10 at most
   localparam int EVENT_DELAY = 9;
 
   logic [EVENT_DELAY-1:0] delay_frame_begin;
@@ -73,6 +74,9 @@ module write_path (
   logic [EVENT_DELAY-1:0] delay_line_cut;
   logic                   delay_clk;
   logic                   delay_enable;
+  logic [1:0][28:0]       line_queue;
+  logic                   queue_write;
+  logic                   queue_read;
 
   // Every delayed event is a one-cycle pulse, so the delay line runs only while one is in it
   assign delay_enable = frame_begin | line_begin | write_close | line_cut
@@ -85,8 +89,6 @@ module write_path (
     .gated_clk   (delay_clk)
   );
 
-  // The encoder keeps a line's address and beat count until the next odd line's first pair, at
-  // least ten cycles on, so the packer reads them there when the delayed line begin arrives
   always_ff @(posedge delay_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
       delay_frame_begin <= '0;
@@ -105,6 +107,24 @@ module write_path (
     end
   end
 
+  // Line headers wait in a queue of two: line begins are at least seven cycles apart (a line cut
+  // after its first pair, then a frame start and a full first line), so at most two are delayed
+  always_ff @(posedge delay_clk or negedge pix_reset_n) begin
+    if (!pix_reset_n) begin
+      line_queue <= '0;
+      queue_write <= 1'b0;
+      queue_read <= 1'b0;
+    end else begin
+      if (line_begin) begin
+        line_queue[queue_write] <= {line_beats, line_address};
+        queue_write <= ~queue_write;
+      end
+      if (delay_line_begin[EVENT_DELAY-1]) begin
+        queue_read <= ~queue_read;
+      end
+    end
+  end
+
   write_packer u_write_packer (
     .pix_clk       (pix_clk),
     .pix_reset_n   (pix_reset_n),
@@ -113,8 +133,8 @@ module write_path (
     .frame_write   (delay_frame_write[EVENT_DELAY-1]),
     .frame_buffer  (delay_frame_buffer[EVENT_DELAY-1]),
     .line_begin    (delay_line_begin[EVENT_DELAY-1]),
-    .line_address  (line_address),
-    .line_beats    (line_beats),
+    .line_address  (line_queue[queue_read][19:0]),
+    .line_beats    (line_queue[queue_read][28:20]),
     .word_valid    (word_valid),
     .word          (word),
     .write_close   (delay_write_close[EVENT_DELAY-1]),

@@ -171,6 +171,24 @@ def send_frame(stimulus, timing, image, events=None):
     return line_starts
 
 
+def send_lines(stimulus, image, gaps, cut=None):
+    """One frame whose lines follow each other after the given idle cycles.
+
+    gaps[y] idle cycles come after line y, the last entry being the start of
+    the vertical blanking. With cut = (line, pairs) that line ends after that
+    many pairs and the video stops there. Returns the first cycle of every line.
+    """
+    line_starts = []
+    for y, pairs in enumerate(image):
+        line_starts.append(stimulus.cycle)
+        if cut is not None and cut[0] == y:
+            stimulus.video_line(pairs[:cut[1]], frame_start=y == 0)
+            return line_starts
+        stimulus.video_line(pairs, frame_start=y == 0)
+        stimulus.idle(gaps[y])
+    return line_starts
+
+
 def send_with_pix_reset(stimulus, pairs, offset, cycles, frame_start):
     """A line during which pix_rst_n falls; the source keeps sending."""
     stimulus.video_line(pairs[:offset], frame_start=frame_start)

@@ -24,6 +24,12 @@ SETTLE_CYCLES = 250
 LINK_SETTLE_CYCLES = 64
 LATE_PACKET_GUARD = 8
 
+# A written frame's outcome reaches its record no sooner than this after the frame's last
+# active pair: the frame end mark waits for the last word, which leaves the encoder about 11
+# cycles after the pair, and the mark and its response then cross to mem_clk and back. A frame
+# start within it passes through, and that reference is never read.
+OUTCOME_EARLIEST = 20
+
 # Request and beat crossings, address and unpacker of one fetch, beside the memory's latency
 FETCH_CROSSING_CYCLES = 64
 
@@ -476,6 +482,8 @@ class Model:
         if record.state == "written":
             return True
         if record.state != "writing" or record.end is None:
+            return False
+        if t - record.end < OUTCOME_EARLIEST:
             return False
         for start, end in self.response_holds:
             if record.end + self.write_settle <= start or record.end >= end:

@@ -7,8 +7,8 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from config import header, mode_packet, size_packet, table_packet  # noqa: E402
-from stimulus import FrameEvents, FrameTiming, Stimulus, send_frame, setup_packets, start_run  # noqa: E402
-from tcon_od import FLAG_BIT, AxiSettings, Model, ScenarioError, expect_line  # noqa: E402
+from stimulus import FrameEvents, FrameTiming, Stimulus, send_frame, send_lines, setup_packets, start_run  # noqa: E402
+from tcon_od import FLAG_BIT, LATENCY, AxiSettings, Model, ScenarioError, expect_line  # noqa: E402
 
 SIZE = (16, 4)
 TIMING = FrameTiming(SIZE, period=20, blank_lines=14)
@@ -154,6 +154,27 @@ class FrameStore(unittest.TestCase):
         with self.assertRaises(ScenarioError):
             Model(4).run(stimulus.lines, AxiSettings(write_latency=(100, 250)))
 
+    def test_frame_start_right_after_last_line(self):
+        # Frame 1 starts two idle cycles after frame 0's last pair, before frame 0's outcome
+        # can arrive, so it passes through; frame 2 is overdriven from frame 1
+        gaps = [16] * (SIZE[1] - 1)
+        stimulus = start_run(setup_packets(SIZE, table=boost_table()))
+        starts = [send_lines(stimulus, flat(GREY), gaps + [2])[0]]
+        starts.append(send_lines(stimulus, flat(LIGHT), gaps + [400])[0])
+        starts.append(send_lines(stimulus, flat(GREY), gaps + [20])[0])
+        expect = Model(4).run(stimulus.lines, AxiSettings())
+        self.assertEqual(set(outputs(expect, starts[1] + LATENCY, starts[2] + LATENCY)), {LIGHT})
+        self.assertEqual(check_flags(expect, starts[2]), 0)
+        self.assertEqual(set(outputs(expect, starts[2] + LATENCY, len(expect))), {0x5C5C5C_5C5C5C})
+
+    def test_frame_start_before_outcome_settles(self):
+        gaps = [16] * (SIZE[1] - 1)
+        stimulus = start_run(setup_packets(SIZE, table=boost_table()))
+        for image, blanking in ((flat(GREY), 100), (flat(LIGHT), 20)):
+            send_lines(stimulus, image, gaps + [blanking])
+        with self.assertRaises(ScenarioError):
+            Model(4).run(stimulus.lines, AxiSettings())
+
 
 class CutLine(unittest.TestCase):
     def test_cut_line_fails_reference(self):
@@ -180,6 +201,23 @@ class CutLine(unittest.TestCase):
         self.assertEqual(check_flags(expect, starts[2]), FLAG_BIT["write_overrun"])
         self.assertEqual(set(outputs(expect, starts[2], starts[3])), {GREY})
         self.assertEqual(set(outputs(expect, starts[3], len(expect))), {BOOSTED})
+
+    def test_frame_start_right_after_cut(self):
+        # The last line of frame 1 stops after three pairs and frame 2 starts two idle cycles
+        # later: the overrun is frame 1's alone, frame 2 writes and frame 3 is overdriven
+        gaps = [16] * (SIZE[1] - 1)
+        stimulus = start_run(setup_packets(SIZE, table=boost_table()))
+        starts = [send_lines(stimulus, flat(GREY), gaps + [300])[0]]
+        starts.append(send_lines(stimulus, flat(LIGHT), gaps, cut=(SIZE[1] - 1, 3))[0])
+        stimulus.idle(2)
+        starts.append(send_lines(stimulus, flat(GREY), gaps + [300])[0])
+        starts.append(send_lines(stimulus, flat(LIGHT), gaps + [20])[0])
+        expect = Model(4).run(stimulus.lines, AxiSettings())
+        self.assertEqual(outputs(expect, starts[1] + LATENCY, starts[2] + LATENCY), [BOOSTED] * 27)
+        self.assertEqual(check_flags(expect, starts[2]), FLAG_BIT["write_overrun"])
+        self.assertEqual(set(outputs(expect, starts[2] + LATENCY, starts[3] + LATENCY)), {GREY})
+        self.assertEqual(check_flags(expect, starts[3]), 0)
+        self.assertEqual(set(outputs(expect, starts[3] + LATENCY, len(expect))), {BOOSTED})
 
 
 class Reset(unittest.TestCase):

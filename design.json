@@ -81,7 +81,8 @@
       "+test=write_stall",
       "+test=pix_reset",
       "+test=mem_reset",
-      "+test=source_switch"
+      "+test=source_switch",
+      "+test=line_events"
     ]
   },
   "spec": "doc/specification.rst",

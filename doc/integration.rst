@@ -384,7 +384,10 @@ Resets
 ``pix_rst_n`` and ``mem_rst_n`` are active low and asynchronous. Each is
 released inside the block through a two-flop synchronizer in its own domain,
 so the chip needs no timing between a reset and its clock, and may assert
-either at any time, alone or together.
+either at any time, alone or together. A ``pix_rst_n`` while ``mem_clk`` is
+stopped must be accompanied or followed by ``mem_rst_n`` before references
+are written and read again, because the handshake between the FIFO halves
+counts cycles of both clocks.
 
 .. list-table::
    :header-rows: 1
@@ -395,16 +398,19 @@ either at any time, alone or together.
      - ``vout_valid`` stays low and the input is ignored while it is low. All
        pix state returns to its defaults, so the next frame passes through
        until a reference has been written again. The mem side drains: it
-       issues no new address, completes every accepted write burst with
-       ``WSTRB`` zero, takes every write response, keeps ``RREADY`` high and
-       drops the beats of every accepted read.
+       issues no new address and completes every addressed write burst. The
+       beats already in the write master's output and skid registers go out
+       unchanged, and every later beat of the burst has ``WSTRB`` zero. It
+       takes every write response, keeps ``RREADY`` high and drops the beats
+       of every accepted read.
    * - ``mem_rst_n``
      - No AXI valid or ready is asserted while it is low, and every
        outstanding transaction is dropped. The memory controller's
        frame-store ports must be reset by the same signal, so that both sides
        drop them together. The pix side ends overdrive for the rest of the
-       frame, fails the reference being written and resumes overdrive at the
-       first frame written completely after the link comes back.
+       frame and fails the reference being written. Overdrive resumes at the
+       first frame that is primed after the link is back, from a reference
+       whose outcome arrived good, before the reset or after it.
 
 After ``pix_rst_n`` the first input cycle that counts is the one sampled at
 the third ``pix_clk`` edge after the port rises. A line that starts there

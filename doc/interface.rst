@@ -71,12 +71,13 @@ Ports
      - out
      - 1
      - pix
-     - ``vin_line_start`` of the pair
+     - first pair of a video line
    * - ``vout_frame_start``
      - out
      - 1
      - pix
-     - ``vin_frame_start`` of the pair
+     - the frame start as taken: high only on the first pair of a line whose
+       ``vin_frame_start`` is high
    * - ``axi_aw*``
      - out/in
      -
@@ -150,7 +151,11 @@ line or a drop of the read link ends overdrive, whichever timing the frame
 store gives. ``stat_overdrive`` falls at the edge that takes that pair from the
 input register and rises only at the edge after the one that samples a
 ``vin_frame_start`` pair, so an active pair leaves overdriven exactly when
-``stat_overdrive`` was high five edges before it leaves.
+``stat_overdrive`` was high five edges before it leaves. After a cut line it
+falls at the second edge after the one that samples the line's last pair,
+before any later pair leaves the input register. With one idle cycle before
+the next ``vin_frame_start`` that is the edge that samples the frame start
+pair.
 
 After ``pix_rst_n`` the first cycle is the one sampled at the third
 ``pix_clk`` edge after the port rises, the first edge after the reset
@@ -169,7 +174,14 @@ taken as the tail of a run, and the run is ignored to its end.
    * - sustained rate
      - one pair on every cycle of an active line
    * - shortest horizontal blanking
-     - 38 cycles at a width of 512, 140 cycles at 1920
+     - 38 cycles at widths up to 512, ``140 W / 1920`` above; with less, a
+       frame may end overdrive with ``stat_late_fetch``
+   * - vertical blanking for overdrive
+     - from the end of the last active line to ``vin_frame_start``, at least
+       about 1,050 cycles at a width of 1920 and 300 at 512, for ``TAPS`` 4
+       and a read latency of 16 ``mem_clk`` cycles (derived in the
+       specification, Priming); with less, a frame whose reference is
+       written passes through from its first pair with ``stat_late_fetch``
    * - packet margin before ``vin_frame_start``
      - 128 ``pix_clk`` edges, from the edge that samples the packet's last
        word to the edge that samples the ``vin_frame_start`` pair
@@ -225,7 +237,8 @@ Each packet word is 48 bits. The first word is the header:
 A packet is good when its sync and type match, its length is the type's, its
 run has exactly ``1 + length`` words, and its values are legal: bases with
 bits 11:0 zero, ``W`` a multiple of 8 from 8 to 1920, ``H`` even from 2 to
-1080. Header bits 15:0 and the unused payload bytes are not checked.
+1080. Header bits 15:0, payload bits outside the fields and the unused
+payload bytes are not checked.
 
 The payload is written to the shadow set as it arrives, but only after a
 header with a good sync, type and length. A good packet marks its part
@@ -233,7 +246,9 @@ pending for the next frame start. A bad packet clears the pending mark of the
 part named in its type field, even when its sync is wrong, so that part is not
 taken until a good packet of the same type arrives. A packet of unknown type
 names no part and clears no mark. Every packet run, good or bad, counts for
-the late-packet margin. See the specification for the shadow and active sets.
+the late-packet margin. A packet may also come between two lines of a frame,
+and it is taken at the next frame start like any other. See the
+specification for the shadow and active sets.
 
 Status flags
 ------------
@@ -334,7 +349,9 @@ Where requests meet
        the next frame boundary; on a line of an abandoned fetch, only
        ``stat_axi_error``
    * - ``pix_rst_n`` during a write burst
-     - the burst completes with ``WSTRB`` zero and its response is taken
+     - the beats already in the write master's output and skid registers go
+       out unchanged, every later beat of the burst has ``WSTRB`` zero, and
+       its response is taken
    * - ``pix_rst_n`` during a read burst
      - the beats are taken and dropped
    * - ``mem_rst_n`` during any burst
@@ -353,7 +370,9 @@ clocks run.
 
 ``pix_rst_n`` and ``mem_rst_n`` are active low and may be asserted at any
 time, alone or together. Each is released inside the block through a two-flop
-synchronizer in its own domain, so they need no timing to the clocks.
+synchronizer in its own domain, so they need no timing to the clocks. A
+``pix_rst_n`` while ``mem_clk`` is stopped must be accompanied or followed by
+``mem_rst_n`` before references are written and read again.
 ``mem_rst_n`` must also reset the memory controller's frame-store ports that
 this block masters, so that a reset drops the outstanding transactions on both
 sides at once.

@@ -65,9 +65,11 @@ lines that arrive before the first ``vin_frame_start`` after ``pix_rst_n``
 leave the block unchanged too.
 
 Every valid input cycle of a video line produces one valid output cycle six
-cycles later with the same ``line_start`` and ``frame_start`` flags. Packet
-words and idle cycles produce no output: ``vout_valid`` is low and
-``vout_data``, ``vout_line_start`` and ``vout_frame_start`` are zero.
+cycles later. ``vout_line_start`` is high on the first pair of every video
+line, and ``vout_frame_start`` is the frame start as taken: high only on the
+first pair of a line whose ``vin_frame_start`` is high. Packet words and idle
+cycles produce no output: ``vout_valid`` is low and ``vout_data``,
+``vout_line_start`` and ``vout_frame_start`` are zero.
 
 A line is cut when its run ends before ``W/2`` pairs. A cut line is still sent
 out pair by pair, but it ends overdrive for the rest of the frame (as a late
@@ -114,8 +116,7 @@ cut short or too long) sets ``stat_packet_error`` and clears the pending mark
 of the part named in its type field. A packet of unknown type names no part
 and clears no mark. The shadow copy of a cleared part is then not used until a
 good packet of the same type arrives, so a bad table packet after a good one
-in the same blanking leaves the active table unchanged. Header bits 15:0 and
-the unused payload bytes are not checked.
+in the same blanking leaves the active table unchanged.
 
 The frame start is taken at the ``pix_clk`` edge that samples the
 ``vin_frame_start`` pair. At that edge the overdrive decision and the set-up
@@ -298,10 +299,16 @@ writes nothing more until the next ``vin_frame_start``. A line header that
 finds the FIFO full abandons the frame with the mark alone. The frame's record
 is failed and ``stat_write_overrun`` is set.
 
+A frame begin reaches the packer behind the words of the line before it. When
+``vin_frame_start`` follows the last active line within the encoder's drain,
+that line's beats are therefore written unchanged and the frame end mark
+follows them. The reference's outcome then comes after the frame start, so the
+next frame passes through and no frame is overdriven from that reference.
+
 When the pix side's link drops, the master stops popping, completes every
-addressed burst with pad beats, takes every response and drops the outcomes
-still pending. It resumes only once the link is up again and nothing is
-outstanding.
+addressed burst as described under ``pix_rst_n`` alone, takes every response
+and drops the outcomes still pending. It resumes only once the link is up
+again and nothing is outstanding.
 
 Read path
 ---------
@@ -529,11 +536,13 @@ the last active line), written or failed.
   the record, and that frame then passes through. A frame that was not written
   leaves no read reference, so the next frame passes through rather than use a
   reference two frames old.
-- Priming fetches the reference lines of the first window (lines 0 to
-  ``TAPS-1-h``) and fills the prefetch FIFO with the first pairs of panel line
-  0, using the coefficients that will be active. Every coefficient or mode
-  packet, good or bad, that ends between the frame boundary and the next
-  ``vin_frame_start`` flushes the prefetch pipeline. Priming then restarts
+- Priming fetches reference lines from line 0 on, one for each slot, and
+  fills the prefetch FIFO with the first pairs of panel line 0 as soon as
+  that line's window (lines 0 to ``TAPS-2-h``) is in, using the coefficients
+  that will be active. Its duration is derived under Derived sizes and
+  margins. Every coefficient or mode packet, good or bad, that ends between
+  the frame boundary and the next ``vin_frame_start`` flushes the prefetch
+  pipeline. Priming then restarts
   with the set that will be active, or stays stopped when that set has
   overdrive off, and a mode packet that turns overdrive on starts it. Fetches
   in flight are kept at a restart and slots that already hold their lines are
@@ -600,9 +609,11 @@ FIFO through a four-phase link handshake:
 The write half raises its flag only after it has seen the read half's flag
 low for four cycles in a row, and the read half raises its flag only after it
 has seen the write half's flag high for eight cycles in a row. Both counts
-cover the synchronizer delay after a reset of either half. While the link is
-down the write side shows the FIFO full with no free entries, and the read
-side shows it empty. The read half holds the head entry in an output register
+cover the synchronizer delay after a reset of either half, and both assume
+that the two clocks run. A half whose clock is stopped keeps its flag and
+pointer, so a read half reset meanwhile comes up against the old pointer.
+While the link is down the write side shows the FIFO full with no free
+entries, and the read side shows it empty. The read half holds the head entry in an output register
 of its own, so a FIFO holds one entry more than its depth.
 
 A half in reset jumps its Gray pointer to 0 at once, and the other half may
@@ -616,9 +627,11 @@ most three cycles through its synchronizer, so a jumping pointer is never used.
 - While it is low ``vout_valid`` is low and the input is ignored. All pix
   state returns to its reset value, so both records are empty and the active
   and shadow sets hold their defaults.
-- The mem side drains: it issues no new address, completes every accepted
-  write burst with beats whose ``WSTRB`` is zero, waits for every write
-  response, keeps ``RREADY`` high and drops the beats of every accepted read.
+- The mem side drains: it issues no new address and completes every
+  addressed write burst. The beats already in the write master's output and
+  skid registers when it sees the link fall go out unchanged, and every later
+  beat of the burst has ``WSTRB`` zero. It waits for every write response,
+  keeps ``RREADY`` high and drops the beats of every accepted read.
   It then meets the pix side at empty FIFOs through the link handshake.
 
 ``mem_rst_n`` alone:
@@ -631,8 +644,8 @@ most three cycles through its synchronizer, so a jumping pointer is never used.
   for the rest of the frame (as a late fetch, setting ``stat_late_fetch``
   only when a line then finds the FIFO empty), and fails the frame being
   written. It issues no request until the link is up again. Overdrive resumes
-  at the first frame whose reference was written completely after the link
-  came back.
+  at the first frame that is primed after the link is back, from a reference
+  whose outcome arrived good, before the reset or after it.
 
 Any access in the first cycle after either reset ends is handled. A video
 line or a packet that starts in that cycle is taken as any other, under the
@@ -1415,3 +1428,50 @@ synchronizer. This matters only for the entries popped just before a stall,
 about two at 0.375 beats a cycle, and the margin covers them. The reference
 model refuses stalls that fill between 29 and 40 entries, where the outcome
 depends on the exact AXI timing.
+
+Priming
+~~~~~~~
+
+A frame can be overdriven from its first pair only when priming has put that
+pair in the prefetch FIFO by the frame start, and the pair needs reference
+lines 0 to ``TAPS-2-h`` (lines 0 and 1 at ``TAPS`` 4). The read master serves
+the requests in order, so these lines arrive one after the other. The read
+FIFO sets their rate, because a burst is addressed only while the FIFO has
+room for it and for every beat still expected, and the mem side sees the
+unpacker's pops about five cycles late. With a read latency of ``R``
+``mem_clk`` cycles from the accepted address to the first beat, and the other
+beats following at once, every 32 beats take about ``R + 34`` ``mem_clk``
+cycles. The unpacker
+alone would take 36, so above ``R`` = 2 the FIFO loop sets the rate. The
+figures are for ``TAPS`` 4 and ``R`` = 16 (96 ns).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Width 1920
+     - Width 512
+   * - end of the last active line to the first request
+     - 4 ``pix_clk`` cycles
+     - 4 ``pix_clk`` cycles
+   * - request crossing to the first read address
+     - about 9 ``mem_clk`` cycles
+     - about 9 ``mem_clk`` cycles
+   * - beats of lines 0 and 1
+     - 720
+     - 192
+   * - those beats, 32 in 50 ``mem_clk`` cycles
+     - 1,125 ``mem_clk`` cycles
+     - 300 ``mem_clk`` cycles
+   * - last beat to the first pair ready to pop (read FIFO crossing, fetch
+       done, ``L`` = 9)
+     - about 19 ``pix_clk`` cycles
+     - about 19 ``pix_clk`` cycles
+   * - end of the last active line to ``vin_frame_start``, at least
+     - about 1,050 ``pix_clk`` cycles (7.1 us)
+     - about 300 ``pix_clk`` cycles (2.0 us)
+
+The overdrive decision does not wait for priming. A frame that starts earlier
+is still taken as overdriven when its reference is written, its first pair
+finds the prefetch FIFO empty, and the frame passes through from that pair
+with ``stat_late_fetch``.

@@ -475,7 +475,8 @@ line's word count is odd, the last beat is written with ``WSTRB`` 0x0F.
    * - longest stall of the write port
      - 0.5 us of ``AWREADY`` or ``WREADY`` low, or of ``BVALID`` late with
        eight bursts outstanding; a longer one fails the reference being
-       written (``stat_write_overrun``)
+       written only if the write FIFO overflows (``stat_write_overrun``),
+       which with a cut line is the only cause of that flag
    * - read latency
      - each line must arrive within about two line times of its request
        (about 14.8 us); a later one passes the rest of the frame through
@@ -484,8 +485,8 @@ line's word count is odd, the last beat is written with ``WSTRB`` 0x0F.
      - at least about 70 ns before the next ``vin_frame_start``, or the
        next frame passes through
 
-Writes and reads never touch the same buffer within a frame, so the
-controller may order them freely.
+The block reads a reference line only after the write response of its last
+burst has arrived, so the controller may order reads and writes freely.
 
 Power
 -----

@@ -293,20 +293,30 @@ Frame store
 
 The block writes one reference frame while it reads the previous one. Each
 frame buffer needs ``4096 * H/2`` bytes (2,211,840 bytes at 1080 lines) from
-its base. Writes and reads never touch the same buffer in one frame, so their
-order is free. The memory controller may stall the write port (``AWREADY``,
-``WREADY``, or ``BVALID`` with eight bursts waiting) for at most 0.5 us at a
-time; a longer stall fails the reference being written and is reported on
-``stat_write_overrun``. Each read line must arrive within about two line
-times of its request, or the rest of the frame passes through
+its base. A reference line is read only after the write response of its last
+burst has arrived, and responses come in order, so the memory controller may
+order reads and writes freely. Each read line must arrive within about two
+line times of its request, or the rest of the frame passes through
 (``stat_late_fetch``).
 
-A written frame's outcome reaches its record about one ``mem_clk`` period and
-eight ``pix_clk`` periods after the frame's last write response is accepted.
-The next frame is overdriven only if that record is written before the edge
-that samples its ``vin_frame_start`` pair, so the last response must come at
-least about 70 ns earlier. ``RLAST`` is not used, since the master counts the
-beats of each burst.
+The memory controller may stall the write port (``AWREADY``, ``WREADY``, or
+``BVALID`` with eight bursts waiting) for at most 0.5 us at a time, which the
+write FIFO absorbs. A longer stall fails the reference being written only
+when the write FIFO overflows. An overflow and a cut line are the only events
+that set ``stat_write_overrun``, and each fails the reference being written.
+A stall that the FIFO absorbs only delays the frame's responses and with them
+its outcome.
+
+A written frame's outcome reaches its record about two ``mem_clk`` periods and
+eight ``pix_clk`` periods after the frame's last write response is accepted,
+behind the answer of the frame's last line. The next frame is overdriven only
+if that record is written before the edge that samples its
+``vin_frame_start`` pair, so the last response must come at least about 70 ns
+earlier. At heights up to ``2 (TAPS + 1)``, priming also reads lines whose
+responses come last, and the next frame then needs the time to prime after
+them (specification, Frame controller). Without it the frame passes through,
+with ``stat_late_fetch`` when its record is written. ``RLAST`` is not used,
+since the master counts the beats of each burst.
 
 Where requests meet
 -------------------
@@ -333,8 +343,10 @@ Where requests meet
      - never the same slot: a slot is a tap only once its fetch completed
    * - buffer swap at the end of the last active line
      - the buffer just written becomes the read buffer; its responses may
-       still be in flight, and the next frame is overdriven only if they all
-       arrived good at least about 70 ns before its ``vin_frame_start``
+       still be in flight, and each of its lines is read only after that
+       line's response; the next frame is overdriven only if they all
+       arrived good at least about 70 ns before its ``vin_frame_start``, and
+       at small heights early enough to prime
    * - ``vin_frame_start`` while the write link is down
      - the frame is not written and the next frame passes through
    * - active line cut short

@@ -277,38 +277,51 @@ Every frame that begins with ``write_frame`` high ends with exactly one frame
 end mark, an abandoned frame too, unless the write link drops. A close waits
 until the open line is complete.
 
+A line's last word leaves the encoder up to 11 cycles after the line's last
+pair. The frame and line events (frame begin, line header, write close and
+cut) therefore reach the packer through a delay of nine cycles, so that each
+arrives behind the encoder's words of the lines before it and the packer sees
+everything in the order of the input.
+
 The AXI write master pops a line header, then issues the line's bursts in
 order. It issues a burst's address in the cycle after the previous address
 has been accepted, while fewer than eight bursts wait for a response, and it
 sends each beat when it is in the FIFO, so ``WVALID`` may fall inside a burst.
 The presented beat is held in the master's own output register until
-``WREADY``, with one skid register behind it. At a frame end mark the master
-waits for every outstanding response and then reports the frame's outcome
-back to the pix domain through the outcome FIFO. The outcome is an error when
-any response of the frame had a ``BRESP`` other than OKAY.
+``WREADY``, with one skid register behind it. The response of a line's last
+burst is that line's answer, and the master reports each answer back to the
+pix domain through the outcome FIFO, so that the frame controller can read the
+line (see the frame controller). At a frame end mark the master waits for
+every outstanding response and then reports the frame's outcome through the
+same FIFO, behind the answers of that frame's lines. The outcome is an error
+when any response of the frame had a ``BRESP`` other than OKAY.
 
 Stall budget: the frame store may hold ``AWREADY`` or ``WREADY`` low, or delay
 ``BVALID`` with eight bursts outstanding, for at most 0.5 us at a time. The
 derivation is under Derived sizes and margins.
 
-When the FIFO is full and a beat must be pushed (a longer stall), or when an
-active line is cut, the write is abandoned: the packer pushes pad beats for
-the rest of the line, as fast as the FIFO takes them, so every burst that has
-been or will be addressed completes, then pushes the frame end mark and
-writes nothing more until the next ``vin_frame_start``. A line header that
-finds the FIFO full abandons the frame with the mark alone. The frame's record
-is failed and ``stat_write_overrun`` is set.
+When the FIFO is full and a beat must be pushed, which a stall over the
+budget can cause, or when an active line is cut, the write is abandoned: the
+packer pushes pad beats for the rest of the line, as fast as the FIFO takes
+them, so every burst that has been or will be addressed completes, then pushes
+the frame end mark and writes nothing more until the next
+``vin_frame_start``. A line header that finds the FIFO full abandons the frame
+with the mark alone. The abandoned frame's record is failed. The packer
+reports only a full FIFO as an overrun, tagged with the buffer of the frame
+that it abandons, and a cut line is flagged where it is detected, at the input
+register. Each overflow and each cut line thus sets ``stat_write_overrun``
+once, in the frame in which it happens (a cut in the frame of the cut line).
 
-A frame begin reaches the packer behind the words of the line before it. When
-``vin_frame_start`` follows the last active line within the encoder's drain,
-that line's beats are therefore written unchanged and the frame end mark
-follows them. The reference's outcome then comes after the frame start, so the
-next frame passes through and no frame is overdriven from that reference.
+When ``vin_frame_start`` follows the last active line within the encoder's
+drain, the frame begin reaches the packer behind that line's words, so its
+beats are written unchanged and the frame end mark follows them. The
+reference's outcome then comes after the frame start, so the next frame passes
+through and no frame is overdriven from that reference.
 
 When the pix side's link drops, the master stops popping, completes every
 addressed burst as described under ``pix_rst_n`` alone, takes every response
-and drops the outcomes still pending. It resumes only once the link is up
-again and nothing is outstanding.
+and drops the answers and outcomes still pending. It resumes only once the
+link is up again and nothing is outstanding.
 
 Read path
 ---------
@@ -522,33 +535,52 @@ the last active line), written or failed.
   the write link is up, the frame is written to the next buffer, whose record
   becomes writing with the active base and size. A frame that starts while
   the write link is down is not written.
-- A frame being written fails on a cut line, a write FIFO overflow, an error
-  response, a drop of the write link (``mem_rst_n`` or ``pix_rst_n``), or when
-  fewer than ``H`` lines arrive before the next ``vin_frame_start``. It
-  becomes written when the mem side reports that all its responses arrived
-  without error. Outcomes arrive in the order the frames were written, and
-  each goes to the older record still waiting for one.
+- A frame being written fails on a cut line, an overflow of the write FIFO
+  while its beats are packed, an error response, a drop of the write link
+  (``mem_rst_n`` or ``pix_rst_n``), or when fewer than ``H`` lines arrive
+  before the next ``vin_frame_start``. It becomes written when the mem side
+  reports that all its responses arrived without error. Outcomes arrive in the
+  order the frames were written, and each goes to the older record still
+  waiting for one. Ahead of each outcome come the answers of the frame's lines
+  (see the write path), and the controller counts the answered lines of the
+  oldest record still waiting.
 - The previous path's frame boundary is the end of the last active line of
   the current frame. There the buffer just written becomes the read buffer,
   and priming starts when the shadow mode (the part that will be active) has
   overdrive on, the frame that just ended was written and its record has not
-  failed, and the read link is up. Priming starts even when the size that will be active differs from
-  the record, and that frame then passes through. A frame that was not written
-  leaves no read reference, so the next frame passes through rather than use a
-  reference two frames old.
+  failed, and the read link is up. Priming starts even when the size that
+  will be active differs from the record, and that frame then passes through.
+  A frame that was not written leaves no read reference, so the next frame
+  passes through rather than use a reference two frames old.
 - Priming fetches reference lines from line 0 on, one for each slot, and
   fills the prefetch FIFO with the first pairs of panel line 0 as soon as
   that line's window (lines 0 to ``TAPS-2-h``) is in, using the coefficients
   that will be active. Its duration is derived under Derived sizes and
-  margins. Every coefficient or mode packet, good or bad, that ends between
-  the frame boundary and the next ``vin_frame_start`` flushes the prefetch
-  pipeline. Priming then restarts
-  with the set that will be active, or stays stopped when that set has
-  overdrive off, and a mode packet that turns overdrive on starts it. Fetches
-  in flight are kept at a restart and slots that already hold their lines are
-  not fetched again, unless a slot has already been reused for a later line.
-  Priming then restarts from reference line 0, and the requests in flight
-  complete as stale ones and are dropped.
+  margins. A line of a record whose outcome is still due is fetched only
+  after its answer has arrived, because AXI orders nothing between the read
+  and the write channel.
+- In an ordinary frame the lines of the first window were answered long
+  before its end, so priming does not wait for answers, and the margin for the
+  last write response is that of the outcome alone (see the interface
+  specification, Frame store). At heights up to ``2 (TAPS + 1)``, or after a
+  write stall late in the frame, the lines that priming fetches include some
+  that are answered only with the frame's last responses, and the next frame
+  is overdriven only if those responses leave time to prime. The overdrive decision still needs the record
+  written at ``vin_frame_start`` and does not wait for priming. A frame whose
+  record is written while priming still waits is taken as overdriven, its
+  first pair finds the prefetch FIFO empty, and it passes through from that
+  pair with ``stat_late_fetch``. A frame whose record is not yet written
+  passes through without it.
+- Every coefficient or mode packet, good or bad, that ends between the frame
+  boundary and the next ``vin_frame_start`` flushes the prefetch pipeline.
+  Priming then restarts with the set that will be active, or stays stopped
+  when that set has overdrive off, and a mode packet that turns overdrive on
+  starts it. A restart of a running path keeps the fetches in flight, and
+  slots that already hold their lines are not fetched again. When a slot has
+  already been reused for a later line, or when the path had stopped (after a
+  mode packet with overdrive off, or a drop of the read link), priming
+  restarts from reference line 0, and the requests still in flight complete
+  as stale ones and are dropped.
 - Each fetch that follows is issued when a slot frees, that is when the last
   word of the last panel line that uses the slot's line has been issued. Each
   fetch thus has about two line times to complete.
@@ -575,9 +607,10 @@ Every signal between the domains crosses through an asynchronous FIFO with
 Gray pointers or a two-flop synchronizer, each behind a wrapper and bounded by
 ``set_max_delay`` of 6.0 ns in the constraints. The crossings are the write
 FIFO (pix to mem), the request FIFO (pix to mem), the read FIFO (mem to pix),
-the write outcome FIFO (mem to pix, four entries of one bit) and the link
-flags of each FIFO. Each Gray pointer bit and each link flag has a
-synchronizer of its own, reset to 0.
+the write outcome FIFO (mem to pix, four entries of two bits, each a line
+answer or a frame outcome and its error) and the link flags of each FIFO. Each
+Gray pointer bit and each link flag has a synchronizer of its own, reset to
+0.
 
 The shift mode keeps the same bound on these paths and no hold check. With
 ``scan_en`` high every flop loads its chain input and no chain crosses a
@@ -702,6 +735,11 @@ value.
      - encoder, even-line store and its macros
      - a pair taken for writing, a frame start, a line begin, or data in the
        encoder pipeline
+   * - ``u_gate_events``
+     - pix
+     - write path event delay
+     - a frame begin, line begin, close or cut arrives, or one is in the
+       delay
    * - ``u_gate_write``
      - pix
      - write packer
@@ -712,7 +750,8 @@ value.
      - AXI write master
      - an entry waits, the link is down or draining, ``AWVALID`` or
        ``WVALID`` is high, responses or beats are outstanding, a mark is
-       pending, or ``BREADY`` is not yet up after reset
+       pending, line answers are pending, or ``BREADY`` is not yet up after
+       reset
    * - ``u_gate_axi_read``
      - mem
      - AXI read master
@@ -1471,7 +1510,5 @@ figures are for ``TAPS`` 4 and ``R`` = 16 (96 ns).
      - about 1,050 ``pix_clk`` cycles (7.1 us)
      - about 300 ``pix_clk`` cycles (2.0 us)
 
-The overdrive decision does not wait for priming. A frame that starts earlier
-is still taken as overdriven when its reference is written, its first pair
-finds the prefetch FIFO empty, and the frame passes through from that pair
-with ``stat_late_fetch``.
+A frame that starts earlier passes through from its first pair, with
+``stat_late_fetch`` when its reference is written (see Frame controller).

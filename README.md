@@ -189,9 +189,7 @@ What is open, each in `signoff/pending` with its figure and attempts:
   of the excess is FIFO and table storage in flops that the plan did not
   count.
 - Three mutants over all modules and one of the control draw survive; each
-  is argued equivalent at the ports in runs/function-3. At small frame
-  heights, priming can read the last reference line while its write is
-  still in flight (runs/function-3), which the interface calls free.
+  is argued equivalent at the ports in runs/function-3.
 - `axi_rlast` is not used: the read master counts beats.
 - The models' earliest clock-to-output is up to 98 ps later than the
   block's (runs/integration-1, and again in release-4); the chip must

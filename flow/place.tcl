@@ -141,4 +141,12 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+file delete -force $build/place_congestion.rpt
 global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $build/place_congestion.rpt -verbose
+
+# The router writes its report only when some gcell overflows
+if {![file exists $build/place_congestion.rpt]} {
+  set report [open $build/place_congestion.rpt w]
+  puts $report "# no gcell overflowed in the global route of the placed database"
+  close $report
+}

@@ -49,7 +49,9 @@ gds: $(FLOW_BUILD)/6_final.gds
 # settings changes, not their dates. Each stage's stamp holds their digests
 # and is rewritten only when one of them differs.
 STAGE_SETTINGS = $(FLOW_DIE) $(FLOW_TNS_PERCENT) $(FLOW_BAND_ROWS) $(TAPS)
-STAGE_INPUTS_synth = design.json $(FLOW_FILES) flow/synth.tcl $(FLOW_SETUP)
+# Synthesis reads only the file list of design.json, which the stamp holds
+# file by file, so a change of its bench entries leaves the flow standing
+STAGE_INPUTS_synth = $(FLOW_FILES) flow/synth.tcl $(FLOW_SETUP)
 STAGE_INPUTS_floorplan = flow/floorplan.tcl $(FLOW_SETUP) $(FLOW_SDC)
 STAGE_INPUTS_scan = flow/scan.tcl $(FLOW_SETUP) $(FLOW_SDC)
 STAGE_INPUTS_pdn = flow/pdn.tcl $(FLOW_SETUP)

@@ -71,6 +71,9 @@ class AxiSettings:
     read_latency: tuple = (4, 16)
     write_latency: tuple = (4, 16)
     ready_stall_pct: int = 0
+    # A write burst's data becomes visible at its response, and a read burst takes the memory
+    # as it stands when its address is accepted
+    visible_at_response: bool = True
     write_stalls: list = field(default_factory=list)
     read_stalls: list = field(default_factory=list)
     read_errors: list = field(default_factory=list)
@@ -88,7 +91,8 @@ class AxiSettings:
                 f"read_latency_max {self.read_latency[1]}",
                 f"write_latency_min {self.write_latency[0]}",
                 f"write_latency_max {self.write_latency[1]}",
-                f"ready_stall_pct {self.ready_stall_pct}"]
+                f"ready_stall_pct {self.ready_stall_pct}",
+                f"visible_at_response {int(self.visible_at_response)}"]
         text += [f"write_stall {cycle} {length}" for cycle, length in self.write_stalls]
         text += [f"read_stall {cycle} {length}" for cycle, length in self.read_stalls]
         text += [f"read_error {number}" for number in self.read_errors]

@@ -51,6 +51,7 @@ module axi_frame_store (
   int write_latency_min = 1;
   int write_latency_max = 1;
   int ready_stall_pct = 0;
+  bit visible_at_response = 1'b0;
   int write_stall_cycle[MAX_STALLS];
   int write_stall_length[MAX_STALLS];
   bit write_stall_started[MAX_STALLS];
@@ -91,10 +92,21 @@ module axi_frame_store (
   logic [7:0]  w_strobe[$];
   int          b_due[$];
   logic [1:0]  b_response[$];
+  int          b_stores[$];
   logic [31:0] ar_address[$];
   int          ar_beats[$];
   bit          ar_error[$];
   int          ar_due[$];
+
+  // With visible_at_response, beats wait here for their burst's response, and a read burst takes
+  // its data when its address is accepted. AXI orders nothing between the two channels, so a
+  // read sees a write only after that write's response.
+  logic [31:0] held_address[$];
+  logic [63:0] held_data[$];
+  logic [7:0]  held_strobe[$];
+  int          held_stores = 0;
+  int          presented_stores = 0;
+  logic [63:0] ar_data[$];
 
   int mem_cycle = 0;
   int write_beat = 0;
@@ -172,6 +184,10 @@ module axi_frame_store (
             "write_latency_min": count = $fscanf(fd, "%d", write_latency_min);
             "write_latency_max": count = $fscanf(fd, "%d", write_latency_max);
             "ready_stall_pct":   count = $fscanf(fd, "%d", ready_stall_pct);
+            "visible_at_response": begin
+              count = $fscanf(fd, "%d", first);
+              visible_at_response = (first != 0);
+            end
             "write_stall": begin
               count = $fscanf(fd, "%d %d", first, second) - 1;
               if (write_stall_count < MAX_STALLS) begin
@@ -246,8 +262,9 @@ module axi_frame_store (
     end
     random_state = {32'(seed), ~32'(seed)};
     read_error_after.sort();
-    $display("frame store: seed %0d, read latency %0d..%0d, write latency %0d..%0d, ready stalls %0d%%, %0d write stalls, %0d read stalls, %0d response holds, %0d read errors, %0d write errors, %0d regions",
+    $display("frame store: seed %0d, read latency %0d..%0d, write latency %0d..%0d, ready stalls %0d%%, writes visible at %s, %0d write stalls, %0d read stalls, %0d response holds, %0d read errors, %0d write errors, %0d regions",
              seed, read_latency_min, read_latency_max, write_latency_min, write_latency_max, ready_stall_pct,
+             visible_at_response ? "the response" : "the beat",
              write_stall_count, read_stall_count, response_hold_count, read_error_burst.num() + read_error_after.size(),
              write_error_burst.num(), region_count);
   end
@@ -395,6 +412,13 @@ module axi_frame_store (
       w_strobe.delete();
       b_due.delete();
       b_response.delete();
+      b_stores.delete();
+      held_address.delete();
+      held_data.delete();
+      held_strobe.delete();
+      held_stores = 0;
+      presented_stores = 0;
+      ar_data.delete();
       ar_address.delete();
       ar_beats.delete();
       ar_error.delete();
@@ -450,6 +474,17 @@ module axi_frame_store (
       read_stalled = mem_cycle < read_stall_end;
       response_held = mem_cycle < response_hold_end;
 
+      // Held beats of the burst whose response is taken
+      if (bvalid && bready) begin
+        for (int i = 0; i < presented_stores; i++) begin
+          write_word(held_address[0], held_data[0], held_strobe[0]);
+          void'(held_address.pop_front());
+          void'(held_data.pop_front());
+          void'(held_strobe.pop_front());
+        end
+        presented_stores = 0;
+      end
+
       // Write address and data
       if (awvalid && awready) begin
         check_write_burst(awaddr, int'(awlen) + 1);
@@ -472,7 +507,12 @@ module axi_frame_store (
 
         address = aw_address[0] + 32'(8 * write_beat);
         check_write_beat(address, w_strobe[0], write_beat + 1 == aw_beats[0]);
-        if (!aw_error[0]) begin
+        if (!aw_error[0] && visible_at_response) begin
+          held_address.push_back(address);
+          held_data.push_back(w_data[0]);
+          held_strobe.push_back(w_strobe[0]);
+          held_stores++;
+        end else if (!aw_error[0]) begin
           write_word(address, w_data[0], w_strobe[0]);
         end
         void'(w_data.pop_front());
@@ -482,6 +522,8 @@ module axi_frame_store (
         if (write_beat == aw_beats[0]) begin
           b_due.push_back(mem_cycle + pick(write_latency_min, write_latency_max));
           b_response.push_back(aw_error[0] ? SLVERR : 2'b00);
+          b_stores.push_back(held_stores);
+          held_stores = 0;
           void'(aw_address.pop_front());
           void'(aw_beats.pop_front());
           void'(aw_error.pop_front());
@@ -495,8 +537,10 @@ module axi_frame_store (
         if (b_due.size() > 0 && b_due[0] <= mem_cycle && !response_held) begin
           bvalid <= 1'b1;
           bresp <= b_response[0];
+          presented_stores = b_stores[0];
           void'(b_due.pop_front());
           void'(b_response.pop_front());
+          void'(b_stores.pop_front());
         end else begin
           bvalid <= 1'b0;
           bresp <= 2'(next_random());
@@ -522,6 +566,11 @@ module axi_frame_store (
         ar_beats.push_back(int'(arlen) + 1);
         ar_error.push_back(error);
         ar_due.push_back(mem_cycle + latency);
+        if (visible_at_response) begin
+          for (int i = 0; i < int'(arlen) + 1; i++) begin
+            ar_data.push_back(read_word(araddr + 32'(8 * i)));
+          end
+        end
         if (error) begin
           $display("frame store: read burst %0d at 0x%08h gets SLVERR", read_burst_number, araddr);
         end
@@ -534,6 +583,11 @@ module axi_frame_store (
         read_beats++;
         read_beat++;
         if (read_beat == ar_beats[0]) begin
+          if (visible_at_response) begin
+            for (int i = 0; i < ar_beats[0]; i++) begin
+              void'(ar_data.pop_front());
+            end
+          end
           void'(ar_address.pop_front());
           void'(ar_beats.pop_front());
           void'(ar_error.pop_front());
@@ -544,7 +598,11 @@ module axi_frame_store (
       if (!r_busy) begin
         if (ar_address.size() > 0 && ar_due[0] <= mem_cycle && !read_stalled && !stall_now()) begin
           rvalid <= 1'b1;
-          rdata <= read_word(ar_address[0] + 32'(8 * read_beat));
+          if (visible_at_response) begin
+            rdata <= ar_data[read_beat];
+          end else begin
+            rdata <= read_word(ar_address[0] + 32'(8 * read_beat));
+          end
           rresp <= ar_error[0] ? SLVERR : 2'b00;
           rlast <= read_beat + 1 == ar_beats[0];
         end else begin

@@ -108,8 +108,11 @@ def mem_to_pix(mem_cycles):
 
 
 # After a response hold, the held outcomes reach their records within eight queued responses,
-# one mem_clk period and eight pix_clk periods
-HOLD_SETTLE_CYCLES = mem_to_pix(8 + 1) + 8
+# one mem_clk period and eight pix_clk periods, and three round trips of the outcome FIFO's
+# pointers: the eight responses may each carry a line answer ahead of the two frame outcomes,
+# and the FIFO takes four entries a round trip of about eleven pix_clk periods
+OUTCOME_ROUND_TRIP = 12
+HOLD_SETTLE_CYCLES = mem_to_pix(8 + 1) + 8 + 3 * OUTCOME_ROUND_TRIP
 
 
 @dataclass
@@ -130,6 +133,9 @@ class Record:
         self.state = "writing"
         self.end = None
         self.lines = {}
+        # last pair of each reference line, and whether a link drop may have found it written
+        self.line_ends = {}
+        self.unsure = False
         self._decoded = None
         self._filtered = {}
 
@@ -236,6 +242,7 @@ class Model:
         self.pending_write_errors = set(axi.write_errors)
         self.pending_read_errors = set(axi.read_errors)
         self.read_stalls = []
+        self.mem_low = False
         stall_at = {}
         for cycle, length in axi.write_stalls:
             stall_at.setdefault(cycle, []).append(("write", length))
@@ -246,17 +253,21 @@ class Model:
         self.response_holds = [(cycle, cycle + mem_to_pix(length)) for cycle, length in axi.response_holds]
 
         in_reset = True
-        mem_low = False
+        low_from = 0
         previous_valid = 0
         run = None
         for t, line in enumerate(stimulus):
             if not line & MEM_RESET_N:
-                if not mem_low and t > 0:
+                if not self.mem_low and t > 0:
                     self.mem_reset(t)
-                mem_low = True
-            elif mem_low:
-                mem_low = False
+                    low_from = t
+                self.mem_low = True
+            elif self.mem_low:
+                self.mem_low = False
                 self.link_up_at = t + LINK_SETTLE_CYCLES
+
+                # The frame store counts no cycles in reset, so a read stall ends that much later
+                self.read_stalls = [end + t - low_from if end > low_from else end for end in self.read_stalls]
 
             for kind, length in stall_at.get(t, ()):
                 if kind == "write":
@@ -341,6 +352,7 @@ class Model:
         self.read_record = None
         self.primed = False
         self.priming_reads = None
+        self.stalled_priming = None
         self.flags = 0
         self.mask = 0
         self.last_frame_start = None
@@ -361,9 +373,18 @@ class Model:
         self.dont_care.add(t - 1)
 
     def mem_reset(self, t):
+        # A record keeps its state once every response is in, the others fail
         for record in self.records:
-            if record is not None:
+            if record is None or record.state != "writing":
+                continue
+            written = self.written_at(record, t)
+            if written:
+                record.state = "written"
+            else:
                 record.state = "failed"
+                record.unsure = written is None
+        if self.stalled_priming is not None and t < self.stalled_priming:
+            self.stalled_priming = None
         self.write_bursts = None
         self.read_bursts = None
         frame = self.frame
@@ -426,6 +447,8 @@ class Model:
                     mode = EITHER
             if run["words"] is not None:
                 run["words"].append(data)
+                if run["y"] & 1 and index == frame.pairs - 1:
+                    frame.write_record.line_ends[run["y"] // 2] = t
             if run["y"] == frame.height - 1 and index == frame.pairs - 1:
                 self.boundary(frame, t)
         self.expect[t + LATENCY] = expect_line(mode=mode, table=table, frame_start=bool(line & FRAME_START),
@@ -461,25 +484,57 @@ class Model:
                 self.buffer_bases.update((mode.base0, mode.base1))
             if distance is not None and abs(distance - LATE_PACKET_CYCLES) <= LATE_PACKET_GUARD:
                 raise ScenarioError(f"packet ending at cycle {last} is too close to the late limit")
-            if self.primed and part in ("coefficients", "mode"):
-                # Priming restarts and keeps the lines it holds, so the read count is lost
-                self.read_bursts = None
-                self.priming_reads = None
-                if self.pending_read_errors:
-                    raise ScenarioError(f"priming restart at cycle {last} with read errors to come")
+            if part in ("coefficients", "mode") and self.frame is not None and self.frame.boundary is not None:
+                self.window_packet(last)
         else:
             self.set_flag("packet_error")
             if distance is not None and distance < LATE_PACKET_CYCLES + LATE_PACKET_GUARD:
                 raise ScenarioError(f"bad packet at cycle {last} ends inside the late window")
             if self.primed and part in ("coefficients", "mode"):
                 raise ScenarioError(f"bad {part} packet at cycle {last} after priming started")
+            if part in ("coefficients", "mode") and self.restart_ready():
+                raise ScenarioError(f"bad {part} packet at cycle {last} may start priming")
+
+    def restart_ready(self):
+        """A coefficient or mode packet now would start the stopped previous path."""
+        record = self.read_record
+        return (not self.primed and self.frame is not None and self.frame.boundary is not None
+                and self.config.upcoming("mode").overdrive and record is not None
+                and (record.state != "failed" or record.unsure))
+
+    def window_packet(self, t):
+        """A good coefficient or mode packet between the frame boundary and the next frame start.
+
+        A running previous path restarts with the upcoming set, or stops when that set has
+        overdrive off. A stopped one starts again from reference line 0 when the upcoming set has
+        overdrive on and the read buffer's record has not failed.
+        """
+        if self.primed:
+            self.primed = self.config.upcoming("mode").overdrive
+        elif self.restart_ready():
+            if self.read_record.unsure:
+                raise ScenarioError(f"packet at cycle {t} restarts priming on a reference that the link "
+                                    f"drop may have failed")
+            if self.mem_low or t < self.link_up_at:
+                raise ScenarioError(f"packet at cycle {t} may find the read link down")
+            self.primed = True
+        else:
+            return
+
+        # Priming keeps the lines it holds, fetches them again or stops, so the read count is lost
+        self.read_bursts = None
+        self.priming_reads = None
+        if self.primed and self.pending_read_errors:
+            raise ScenarioError(f"priming restart at cycle {t} with read errors to come")
 
     # Frames
 
-    def record_written(self, record, t):
+    def written_at(self, record, t, primed=False):
+        """Whether every response of the record is in by cycle t: True, False, or None when that
+        depends on AXI timing. With primed, also whether priming has fetched its lines since."""
         if record.state == "written":
             return True
-        if record.state != "writing" or record.end is None:
+        if record.state != "writing" or record.end is None or t < record.end:
             return False
         for start, end in self.response_holds:
             if record.end + self.write_settle <= start or record.end >= end:
@@ -489,14 +544,26 @@ class Model:
                                     f"of the frame ending at cycle {record.end}")
             if t < end:
                 return False
-            if t - end < HOLD_SETTLE_CYCLES:
-                raise ScenarioError(f"frame start at cycle {t} comes before the held responses settle")
+
+            # Priming reads a line only after its response, so held priming lines are fetched after the hold
+            settle = HOLD_SETTLE_CYCLES
+            if primed and self.priming_held(record, start):
+                settle += self.read_settle
+            return None if t - end < settle else True
+        return None if t - record.end < self.write_settle else True
+
+    def priming_held(self, record, start):
+        """A hold from start may hold the response of a line that priming reads."""
+        last = min(self.taps + 1, record.height // 2) - 1
+        return start < record.line_ends[last] + self.write_settle
+
+    def record_written(self, record, t):
+        written = self.written_at(record, t, primed=True)
+        if written is None:
+            raise ScenarioError(f"frame start at cycle {t} comes before the reference settles and is primed")
+        if written:
             record.state = "written"
-            return True
-        if t - record.end < self.write_settle:
-            raise ScenarioError(f"frame start at cycle {t} comes before the reference settles")
-        record.state = "written"
-        return True
+        return written
 
     def frame_start(self, t):
         if t < self.link_up_at:
@@ -519,6 +586,12 @@ class Model:
         width, height = active["size"]
         mode = active["mode"]
         frame = Frame(t, width, height, self.lookup(active["table"]), active["coefficients"])
+
+        # Priming that a read stall held must be done, unless the link dropped during the stall
+        if self.stalled_priming is not None:
+            raise ScenarioError(f"read stall during the priming before cycle {t}")
+        if self.primed and any(end > t - self.read_settle for end in self.read_stalls):
+            raise ScenarioError(f"read stall ends too close to the frame start at cycle {t}")
 
         # Overdrive decision
         record = self.read_record if self.primed else None
@@ -638,7 +711,7 @@ class Model:
             return
         if frame.boundary is not None:
             if self.primed:
-                raise ScenarioError(f"read stall at cycle {t} during priming")
+                self.stalled_priming = t + stall
             return
         if not frame.computing:
             return

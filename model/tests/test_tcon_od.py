@@ -8,7 +8,8 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from config import header, mode_packet, size_packet, table_packet  # noqa: E402
 from stimulus import FrameEvents, FrameTiming, Stimulus, send_frame, setup_packets, start_run  # noqa: E402
-from tcon_od import FLAG_BIT, AxiSettings, Model, ScenarioError, expect_line  # noqa: E402
+from tcon_od import (FLAG_BIT, HOLD_SETTLE_CYCLES, SETTLE_CYCLES, AxiSettings, Model, ScenarioError,  # noqa: E402
+                     expect_line, mem_to_pix)
 
 SIZE = (16, 4)
 TIMING = FrameTiming(SIZE, period=20, blank_lines=14)
@@ -233,6 +234,88 @@ class ReadError(unittest.TestCase):
         for line in (2, 5, 10):
             with self.assertRaises(ScenarioError):
                 Model(4).run(stimulus.lines, AxiSettings(read_errors_after=[(starts[1][line], 8)]))
+
+
+class ResponseHold(unittest.TestCase):
+    """Frame 0's responses are held past its end; frame 1 starts some edges after the hold."""
+
+    def run_hold(self, size, period, margin):
+        timing = FrameTiming(size, period=period, blank_lines=4)
+        stimulus = start_run(setup_packets(size, table=boost_table()))
+        lines = send_frame(stimulus, timing, [[GREY] * (size[0] // 2)] * size[1])
+        hold_start = lines[-1]
+        hold_end = hold_start + 400
+        stimulus.until(hold_end + margin)
+        second = stimulus.cycle
+        send_frame(stimulus, timing, [[LIGHT] * (size[0] // 2)] * size[1])
+        axi = AxiSettings(response_holds=[(hold_start, round(400 * 6.734 / 6.024))])
+        expect = Model(4).run(stimulus.lines, axi)
+        return set(outputs(expect, second, len(expect)))
+
+    def test_held_priming_lines(self):
+        # Both reference lines are primed, and their responses come only after the hold
+        read_settle = SETTLE_CYCLES + mem_to_pix(16)
+        self.assertEqual(self.run_hold(SIZE, 20, -10), {LIGHT})
+        for margin in (0, HOLD_SETTLE_CYCLES + 10, HOLD_SETTLE_CYCLES + read_settle - 10):
+            with self.assertRaises(ScenarioError):
+                self.run_hold(SIZE, 20, margin)
+        self.assertEqual(self.run_hold(SIZE, 20, HOLD_SETTLE_CYCLES + read_settle + 10), {BOOSTED})
+
+    def test_priming_lines_answered_before(self):
+        # Eight reference lines: lines 0 to 4 are answered long before the hold
+        self.assertEqual(self.run_hold((16, 16), 80, HOLD_SETTLE_CYCLES + 10), {BOOSTED})
+        with self.assertRaises(ScenarioError):
+            self.run_hold((16, 16), 80, HOLD_SETTLE_CYCLES - 10)
+
+
+class Restart(unittest.TestCase):
+    """Packets in the vertical blanking that stop and start priming."""
+
+    timing = FrameTiming(SIZE, period=20, blank_lines=60)
+
+    def run_blanking(self, events, packets=None, axi=None):
+        stimulus = start_run(packets or setup_packets(SIZE, table=boost_table()))
+        send_frame(stimulus, self.timing, flat(GREY), events)
+        second = stimulus.cycle
+        send_frame(stimulus, self.timing, flat(LIGHT))
+        expect = Model(4).run(stimulus.lines, axi or AxiSettings())
+        return set(outputs(expect, second, len(expect)))
+
+    def test_off_and_on(self):
+        off_on = FrameEvents(blank_packets=[mode_packet(False, True, 0x10000, 0x20000),
+                                            mode_packet(True, True, 0x10000, 0x20000)], blank_spacing=25)
+        self.assertEqual(self.run_blanking(off_on), {BOOSTED})
+        off = FrameEvents(blank_packets=[mode_packet(False, True, 0x10000, 0x20000)])
+        self.assertEqual(self.run_blanking(off), {LIGHT})
+
+    def test_on_after_boundary(self):
+        # Overdrive is off at the frame boundary, so priming starts only with the packet
+        packets = setup_packets(SIZE, overdrive=False, table=boost_table())
+        on = FrameEvents(blank_packets=[mode_packet(True, True, 0x10000, 0x20000)])
+        self.assertEqual(self.run_blanking(None, packets), {LIGHT})
+        self.assertEqual(self.run_blanking(on, packets), {BOOSTED})
+
+    def test_link_drop(self):
+        # The record is written once its responses settle, and a link drop then leaves it written
+        restart = [mode_packet(True, True, 0x10000, 0x20000)]
+        late_drop = FrameEvents(blank_mem_reset=(300, 30), blank_packets=restart, blank_offset=500)
+        self.assertEqual(self.run_blanking(late_drop), {BOOSTED})
+        self.assertEqual(self.run_blanking(FrameEvents(blank_mem_reset=(300, 30))), {LIGHT})
+        with self.assertRaises(ScenarioError):
+            self.run_blanking(FrameEvents(blank_mem_reset=(100, 30), blank_packets=restart, blank_offset=500))
+        with self.assertRaises(ScenarioError):
+            self.run_blanking(FrameEvents(blank_mem_reset=(300, 30), blank_packets=restart, blank_offset=360))
+
+    def test_read_stall_in_priming(self):
+        # A stall that holds the priming reads leaves the frame to timing unless the link drops in it
+        stimulus = start_run(setup_packets(SIZE, table=boost_table()))
+        lines = send_frame(stimulus, self.timing, flat(GREY))
+        stall = [(lines[-1] + 8, 400)]
+        with self.assertRaises(ScenarioError):
+            self.run_blanking(None, axi=AxiSettings(read_stalls=stall))
+        restart = FrameEvents(blank_mem_reset=(300, 30), blank_packets=[mode_packet(True, True, 0x10000, 0x20000)],
+                              blank_offset=600)
+        self.assertEqual(self.run_blanking(restart, axi=AxiSettings(read_stalls=stall)), {BOOSTED})
 
 
 if __name__ == "__main__":

@@ -1,22 +1,24 @@
 # Write stalls: one within the 0.5 us budget, then one long enough to overflow the write FIFO.
-# Then small frames whose write responses are held, so that two outcomes arrive together just
-# before a frame start.
+# Then small frames whose write responses are held, so that line answers and two outcomes
+# leave together and fill the outcome FIFO.
 
 from config import size_packet
 from stimulus import (SHORT_SIZE, FrameEvents, FrameTiming, Scenario, interpolating_coefficients, mem_cycles,
                       moving_pattern, overdrive_table, send_frame, setup_packets, start_run)
-from tcon_od import MEM_PERIOD_NS, PIX_PERIOD_NS, SETTLE_CYCLES, AxiSettings, mem_to_pix
+from tcon_od import HOLD_SETTLE_CYCLES, MEM_PERIOD_NS, PIX_PERIOD_NS, SETTLE_CYCLES, AxiSettings, mem_to_pix
 
-# Five reference lines of one burst each. Priming reads lines 0 to TAPS-1-h, which for every
-# TAPS from 3 to 6 were written a line pair before the frame boundary.
+# Five reference lines of one burst each, so each line is answered by one response
 SMALL_SIZE = (16, 10)
 SMALL_PERIOD = 96
 SMALL_BLANK_LINES = 4
 
-# Edges from the end of the hold to the frame start that needs the second outcome
-OUTCOME_MARGIN = 17
-
+READ_LATENCY = (4, 24)
 WRITE_LATENCY = (4, 12)
+
+# Edges from the end of the hold to the frame start that needs the second outcome. Priming reads
+# a line only after its answer, so the frame start leaves time for the held outcomes and the
+# priming reads after the hold.
+PRIMING_MARGIN = HOLD_SETTLE_CYCLES + SETTLE_CYCLES + mem_to_pix(READ_LATENCY[1])
 
 
 def build(taps):
@@ -34,12 +36,13 @@ def build(taps):
 
     stalls = [(starts[1][5] + 20, mem_cycles(500)), (starts[2][3] + 20, 1000)]
 
-    # Small frame 0 passes through on the size change and writes. Its last responses are held
-    # until small frame 1 has written its whole reference, so small frame 1 passes through and
-    # both outcomes leave the write master back to back. Small frame 2 starts OUTCOME_MARGIN
-    # edges after the hold and is overdriven from small frame 1. The two are the sixth and
-    # seventh outcomes since the link came up, so the seventh is pushed while the sixth is still
-    # in the outcome FIFO with its read pointer at 5. The hold ends a little after small frame 1's
+    # Small frame 0 passes through on the size change and writes. Its last line's response is
+    # held until small frame 1 has written its whole reference, so small frame 1 passes through.
+    # At the end of the hold the write master pushes small frame 0's last line answer and
+    # outcome, then small frame 1's five line answers and outcome, back to back. Eight entries are
+    # twice the outcome FIFO's depth, so the master waits on a full FIFO and both outcomes are
+    # pushed while older entries are still in it. Small frame 2 starts PRIMING_MARGIN edges after
+    # the hold and is overdriven from small frame 1. The hold ends a little after small frame 1's
     # responses would have settled without it.
     unblanked = FrameTiming(SMALL_SIZE, SMALL_PERIOD, 0)
     small_starts = [send_frame(stimulus, small, moving_pattern(SMALL_SIZE, 0))]
@@ -49,10 +52,10 @@ def build(taps):
     hold_end = small_starts[1][-1] + last_pair + SETTLE_CYCLES + mem_to_pix(WRITE_LATENCY[1]) + 9
     hold_length = round((hold_end - hold_start) * PIX_PERIOD_NS / MEM_PERIOD_NS)
     hold_end = hold_start + mem_to_pix(hold_length)
-    stimulus.until(hold_end + OUTCOME_MARGIN)
+    stimulus.until(hold_end + PRIMING_MARGIN)
     send_frame(stimulus, small, moving_pattern(SMALL_SIZE, 2))
     stimulus.idle(200)
 
-    axi = AxiSettings(seed=106, read_latency=(4, 24), write_latency=WRITE_LATENCY, ready_stall_pct=0,
+    axi = AxiSettings(seed=106, read_latency=READ_LATENCY, write_latency=WRITE_LATENCY, ready_stall_pct=0,
                       write_stalls=stalls, response_holds=[(hold_start, hold_length)])
     return Scenario(stimulus, axi)

@@ -81,7 +81,9 @@
       "+test=write_stall",
       "+test=pix_reset",
       "+test=mem_reset",
-      "+test=source_switch"
+      "+test=source_switch",
+      "+test=prime_order",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,6 +1,6 @@
 # Reference model: bench vectors and the model's own tests
 
-MODEL_RUNS := full_load partial_load idle config late_fetch write_stall pix_reset mem_reset source_switch
+MODEL_RUNS := full_load partial_load idle config late_fetch write_stall pix_reset mem_reset source_switch prime_order restart
 MODEL_SOURCES := $(wildcard model/*.py)
 VECTOR_DIR := build/vectors
 

@@ -108,11 +108,11 @@ def mem_to_pix(mem_cycles):
 
 
 # After a response hold, the held outcomes reach their records within eight queued responses,
-# one mem_clk period and eight pix_clk periods, and three round trips of the outcome FIFO's
-# pointers: the eight responses may each carry a line answer ahead of the two frame outcomes,
-# and the FIFO takes four entries a round trip of about eleven pix_clk periods
+# one mem_clk period and eight pix_clk periods. Line answers share the outcome FIFO, which takes
+# four entries a round trip of its pointers (about eleven pix_clk periods), so every four entries
+# beyond the first four add a round trip.
+HOLD_SETTLE_CYCLES = mem_to_pix(8 + 1) + 8
 OUTCOME_ROUND_TRIP = 12
-HOLD_SETTLE_CYCLES = mem_to_pix(8 + 1) + 8 + 3 * OUTCOME_ROUND_TRIP
 
 
 @dataclass
@@ -546,11 +546,19 @@ class Model:
                 return False
 
             # Priming reads a line only after its response, so held priming lines are fetched after the hold
-            settle = HOLD_SETTLE_CYCLES
+            settle = self.hold_settle(start, end)
             if primed and self.priming_held(record, start):
                 settle += self.read_settle
             return None if t - end < settle else True
         return None if t - record.end < self.write_settle else True
+
+    def hold_settle(self, start, end):
+        """Edges after a hold until its outcomes are in. The hold may queue a line answer for each
+        of at most eight outstanding bursts, and two frame outcomes."""
+        answers = sum(1 for record in self.records if record is not None
+                      for line_end in record.line_ends.values() if start < line_end + self.write_settle and line_end < end)
+        entries = min(answers, 8) + 2
+        return HOLD_SETTLE_CYCLES + OUTCOME_ROUND_TRIP * ((entries - 1) // 4)
 
     def priming_held(self, record, start):
         """A hold from start may hold the response of a line that priming reads."""

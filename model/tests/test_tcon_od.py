@@ -8,7 +8,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from config import header, mode_packet, size_packet, table_packet  # noqa: E402
 from stimulus import FrameEvents, FrameTiming, Stimulus, send_frame, setup_packets, start_run  # noqa: E402
-from tcon_od import (FLAG_BIT, HOLD_SETTLE_CYCLES, SETTLE_CYCLES, AxiSettings, Model, ScenarioError,  # noqa: E402
+from tcon_od import (FLAG_BIT, HOLD_SETTLE_CYCLES, OUTCOME_ROUND_TRIP, SETTLE_CYCLES, AxiSettings, Model, ScenarioError,  # noqa: E402
                      expect_line, mem_to_pix)
 
 SIZE = (16, 4)
@@ -266,6 +266,14 @@ class ResponseHold(unittest.TestCase):
         self.assertEqual(self.run_hold((16, 16), 80, HOLD_SETTLE_CYCLES + 10), {BOOSTED})
         with self.assertRaises(ScenarioError):
             self.run_hold((16, 16), 80, HOLD_SETTLE_CYCLES - 10)
+
+    def test_many_line_answers(self):
+        # Sixteen reference lines, of which the last seven may be answered after the hold: with two
+        # frame outcomes that is nine entries, two round trips of the outcome FIFO beyond four
+        settle = HOLD_SETTLE_CYCLES + 2 * OUTCOME_ROUND_TRIP
+        self.assertEqual(self.run_hold((16, 32), 20, settle + 4), {BOOSTED})
+        with self.assertRaises(ScenarioError):
+            self.run_hold((16, 32), 20, settle - 4)
 
 
 class Restart(unittest.TestCase):

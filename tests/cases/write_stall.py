@@ -1,11 +1,13 @@
 # Write stalls: one within the 0.5 us budget, then one long enough to overflow the write FIFO.
 # Then small frames whose write responses are held, so that line answers and two outcomes
-# leave together and fill the outcome FIFO.
+# leave together and fill the outcome FIFO, and taller frames where one line answer and an
+# outcome leave back to back just before a frame start.
 
 from config import size_packet
 from stimulus import (SHORT_SIZE, FrameEvents, FrameTiming, Scenario, interpolating_coefficients, mem_cycles,
                       moving_pattern, overdrive_table, send_frame, setup_packets, start_run)
-from tcon_od import HOLD_SETTLE_CYCLES, MEM_PERIOD_NS, PIX_PERIOD_NS, SETTLE_CYCLES, AxiSettings, mem_to_pix
+from tcon_od import (HOLD_SETTLE_CYCLES, MEM_PERIOD_NS, OUTCOME_ROUND_TRIP, PIX_PERIOD_NS, SETTLE_CYCLES, AxiSettings,
+                     mem_to_pix)
 
 # Five reference lines of one burst each, so each line is answered by one response
 SMALL_SIZE = (16, 10)
@@ -15,15 +17,23 @@ SMALL_BLANK_LINES = 4
 READ_LATENCY = (4, 24)
 WRITE_LATENCY = (4, 12)
 
-# Edges from the end of the hold to the frame start that needs the second outcome. Priming reads
-# a line only after its answer, so the frame start leaves time for the held outcomes and the
-# priming reads after the hold.
-PRIMING_MARGIN = HOLD_SETTLE_CYCLES + SETTLE_CYCLES + mem_to_pix(READ_LATENCY[1])
+# Edges from the end of the hold to the frame start that needs the second outcome. The hold
+# queues up to ten entries for the outcome FIFO, and priming reads a line only after its answer,
+# so the frame start leaves time for both after the hold.
+PRIMING_MARGIN = HOLD_SETTLE_CYCLES + 2 * OUTCOME_ROUND_TRIP + SETTLE_CYCLES + mem_to_pix(READ_LATENCY[1])
+
+# Eight reference lines, of which priming reads lines 0 to TAPS at most. The line time lets the
+# responses of those lines settle before the last line starts. The held outcome reaches its
+# record 10 edges after the hold, and the frame start that needs it comes at the model's bound.
+TALL_SIZE = (16, 16)
+TALL_PERIOD = 140
+OUTCOME_MARGIN = HOLD_SETTLE_CYCLES
 
 
 def build(taps):
     timing = FrameTiming(SHORT_SIZE)
     small = FrameTiming(SMALL_SIZE, SMALL_PERIOD, SMALL_BLANK_LINES)
+    tall = FrameTiming(TALL_SIZE, TALL_PERIOD, SMALL_BLANK_LINES)
     packets = setup_packets(SHORT_SIZE, table=overdrive_table(3), coefficients=interpolating_coefficients(taps, 4))
     stimulus = start_run(packets)
 
@@ -53,9 +63,29 @@ def build(taps):
     hold_length = round((hold_end - hold_start) * PIX_PERIOD_NS / MEM_PERIOD_NS)
     hold_end = hold_start + mem_to_pix(hold_length)
     stimulus.until(hold_end + PRIMING_MARGIN)
-    send_frame(stimulus, small, moving_pattern(SMALL_SIZE, 2))
+    send_frame(stimulus, small, moving_pattern(SMALL_SIZE, 2), FrameEvents(blank_packets=[size_packet(*TALL_SIZE)]))
+    holds = [(hold_start, hold_length)]
+
+    # Tall frame 0 passes through on the size change and writes, and tall frame 1 is overdriven
+    # with only the response of its last line held. That line's answer and the frame's outcome
+    # are then pushed back to back. They are entries 73 and 74 since the link came up (nine for
+    # each complete short frame, three for the abandoned one, six for each small frame, nine for
+    # tall frame 0 and seven for tall frame 1 before its last line), so the outcome is pushed
+    # while the answer is still in the FIFO with the read pointer at 1. Tall frame 2 starts
+    # OUTCOME_MARGIN edges after the hold and is overdriven from tall frame 1, whose priming
+    # lines were answered before the hold.
+    unblanked_tall = FrameTiming(TALL_SIZE, TALL_PERIOD, 0)
+    tall_starts = [send_frame(stimulus, tall, moving_pattern(TALL_SIZE, 0))]
+    tall_starts.append(send_frame(stimulus, unblanked_tall, moving_pattern(TALL_SIZE, 1)))
+    hold_start = tall_starts[1][-1]
+    hold_end = tall_starts[1][-1] + last_pair + SETTLE_CYCLES + mem_to_pix(WRITE_LATENCY[1]) + 9
+    hold_length = round((hold_end - hold_start) * PIX_PERIOD_NS / MEM_PERIOD_NS)
+    hold_end = hold_start + mem_to_pix(hold_length)
+    stimulus.until(hold_end + OUTCOME_MARGIN)
+    send_frame(stimulus, tall, moving_pattern(TALL_SIZE, 2))
+    holds.append((hold_start, hold_length))
     stimulus.idle(200)
 
     axi = AxiSettings(seed=106, read_latency=READ_LATENCY, write_latency=WRITE_LATENCY, ready_stall_pct=0,
-                      write_stalls=stalls, response_holds=[(hold_start, hold_length)])
+                      write_stalls=stalls, response_holds=holds)
     return Scenario(stimulus, axi)

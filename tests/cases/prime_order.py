@@ -1,5 +1,6 @@
 # Priming order: reads of reference lines whose writes are still unanswered, at a height of 2
-# with late write responses, then at a height of 12 behind a write stall over the frame's end
+# with late write responses, at widths of 32 and 256, then at a height of 12 behind a write stall
+# over the frame's end
 
 from config import size_packet
 from stimulus import (FrameEvents, FrameTiming, Scenario, interpolating_coefficients, mem_cycles, moving_pattern,
@@ -16,6 +17,14 @@ LOW_SIZE = (WIDTH, 2)
 LOW_BLANK_LINES = 30
 LOW_FRAMES = 4
 
+# The same with three bursts to the line, where only the last burst's response answers the line.
+# The write master's ring of line ends has eight places, and the four frames of one burst before
+# leave the middle burst of wide frame 2 at place 3.
+WIDE_SIZE = (256, 2)
+WIDE_PERIOD = WIDE_SIZE[0] // 2 + 38
+WIDE_BLANK_LINES = 10
+WIDE_FRAMES = 5
+
 # AWREADY low for 2.2 us from the start of panel line 7, past the frame boundary. Reference lines
 # 3 to 5 and the frame end mark, 22 entries, wait in the write FIFO, so the reference is good, and
 # priming reads lines 3 and 4 only after their responses. The blanking leaves the settling time
@@ -30,17 +39,19 @@ TALL_FRAMES = 5
 
 def build(taps):
     low = FrameTiming(LOW_SIZE, PERIOD, LOW_BLANK_LINES)
+    wide = FrameTiming(WIDE_SIZE, WIDE_PERIOD, WIDE_BLANK_LINES)
     tall = FrameTiming(TALL_SIZE, PERIOD, TALL_BLANK_LINES)
     packets = setup_packets(LOW_SIZE, table=overdrive_table(3), coefficients=interpolating_coefficients(taps, 4))
     stimulus = start_run(packets)
 
-    # Frame 0 writes, frames 1 to 3 are overdriven; the last one switches to the tall size
-    for frame in range(LOW_FRAMES):
-        events = FrameEvents(blank_packets=[size_packet(*TALL_SIZE)]) if frame == LOW_FRAMES - 1 else None
-        send_frame(stimulus, low, moving_pattern(LOW_SIZE, frame), events)
-
-    # Tall frame 0 passes through on the size change, the others are overdriven
-    starts = [send_frame(stimulus, tall, moving_pattern(TALL_SIZE, LOW_FRAMES + frame)) for frame in range(TALL_FRAMES)]
+    # Frame 0 writes and the others are overdriven; the first frame of each new size passes through
+    frame = 0
+    for timing, count, following in ((low, LOW_FRAMES, WIDE_SIZE), (wide, WIDE_FRAMES, TALL_SIZE)):
+        for index in range(count):
+            events = FrameEvents(blank_packets=[size_packet(*following)]) if index == count - 1 else None
+            send_frame(stimulus, timing, moving_pattern(timing.size, frame), events)
+            frame += 1
+    starts = [send_frame(stimulus, tall, moving_pattern(TALL_SIZE, frame + index)) for index in range(TALL_FRAMES)]
 
     stall = (starts[STALL_FRAME][STALL_LINE], mem_cycles(STALL_NS))
     axi = AxiSettings(seed=110, read_latency=(1, 8), write_latency=(20, 80), write_stalls=[stall])

@@ -82,7 +82,9 @@
       "+test=pix_reset",
       "+test=mem_reset",
       "+test=source_switch",
-      "+test=line_events"
+      "+test=line_events",
+      "+test=prime_order",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -77,6 +77,9 @@ class AxiSettings:
     read_latency: tuple = (4, 16)
     write_latency: tuple = (4, 16)
     ready_stall_pct: int = 0
+    # A write burst's data becomes visible at its response, and a read burst takes the memory
+    # as it stands when its address is accepted
+    visible_at_response: bool = True
     write_stalls: list = field(default_factory=list)
     read_stalls: list = field(default_factory=list)
     read_errors: list = field(default_factory=list)
@@ -94,7 +97,8 @@ class AxiSettings:
                 f"read_latency_max {self.read_latency[1]}",
                 f"write_latency_min {self.write_latency[0]}",
                 f"write_latency_max {self.write_latency[1]}",
-                f"ready_stall_pct {self.ready_stall_pct}"]
+                f"ready_stall_pct {self.ready_stall_pct}",
+                f"visible_at_response {int(self.visible_at_response)}"]
         text += [f"write_stall {cycle} {length}" for cycle, length in self.write_stalls]
         text += [f"read_stall {cycle} {length}" for cycle, length in self.read_stalls]
         text += [f"read_error {number}" for number in self.read_errors]
@@ -110,8 +114,11 @@ def mem_to_pix(mem_cycles):
 
 
 # After a response hold, the held outcomes reach their records within eight queued responses,
-# one mem_clk period and eight pix_clk periods
+# one mem_clk period and eight pix_clk periods. Line answers share the outcome FIFO, which takes
+# four entries a round trip of its pointers (about eleven pix_clk periods), so every four entries
+# beyond the first four add a round trip.
 HOLD_SETTLE_CYCLES = mem_to_pix(8 + 1) + 8
+OUTCOME_ROUND_TRIP = 12
 
 
 @dataclass
@@ -132,6 +139,9 @@ class Record:
         self.state = "writing"
         self.end = None
         self.lines = {}
+        # last pair of each reference line, and whether a link drop may have found it written
+        self.line_ends = {}
+        self.unsure = False
         self._decoded = None
         self._filtered = {}
 
@@ -238,6 +248,7 @@ class Model:
         self.pending_write_errors = set(axi.write_errors)
         self.pending_read_errors = set(axi.read_errors)
         self.read_stalls = []
+        self.mem_low = False
         stall_at = {}
         for cycle, length in axi.write_stalls:
             stall_at.setdefault(cycle, []).append(("write", length))
@@ -248,17 +259,21 @@ class Model:
         self.response_holds = [(cycle, cycle + mem_to_pix(length)) for cycle, length in axi.response_holds]
 
         in_reset = True
-        mem_low = False
+        low_from = 0
         previous_valid = 0
         run = None
         for t, line in enumerate(stimulus):
             if not line & MEM_RESET_N:
-                if not mem_low and t > 0:
+                if not self.mem_low and t > 0:
                     self.mem_reset(t)
-                mem_low = True
-            elif mem_low:
-                mem_low = False
+                    low_from = t
+                self.mem_low = True
+            elif self.mem_low:
+                self.mem_low = False
                 self.link_up_at = t + LINK_SETTLE_CYCLES
+
+                # The frame store counts no cycles in reset, so a read stall ends that much later
+                self.read_stalls = [end + t - low_from if end > low_from else end for end in self.read_stalls]
 
             for kind, length in stall_at.get(t, ()):
                 if kind == "write":
@@ -343,6 +358,7 @@ class Model:
         self.read_record = None
         self.primed = False
         self.priming_reads = None
+        self.stalled_priming = None
         self.flags = 0
         self.mask = 0
         self.last_frame_start = None
@@ -363,9 +379,18 @@ class Model:
         self.dont_care.add(t - 1)
 
     def mem_reset(self, t):
+        # A record keeps its state once every response is in, the others fail
         for record in self.records:
-            if record is not None:
+            if record is None or record.state != "writing":
+                continue
+            written = self.written_at(record, t)
+            if written:
+                record.state = "written"
+            else:
                 record.state = "failed"
+                record.unsure = written is None
+        if self.stalled_priming is not None and t < self.stalled_priming:
+            self.stalled_priming = None
         self.write_bursts = None
         self.read_bursts = None
         frame = self.frame
@@ -428,6 +453,8 @@ class Model:
                     mode = EITHER
             if run["words"] is not None:
                 run["words"].append(data)
+                if run["y"] & 1 and index == frame.pairs - 1:
+                    frame.write_record.line_ends[run["y"] // 2] = t
             if run["y"] == frame.height - 1 and index == frame.pairs - 1:
                 self.boundary(frame, t)
         self.expect[t + LATENCY] = expect_line(mode=mode, table=table, frame_start=bool(line & FRAME_START),
@@ -463,25 +490,57 @@ class Model:
                 self.buffer_bases.update((mode.base0, mode.base1))
             if distance is not None and abs(distance - LATE_PACKET_CYCLES) <= LATE_PACKET_GUARD:
                 raise ScenarioError(f"packet ending at cycle {last} is too close to the late limit")
-            if self.primed and part in ("coefficients", "mode"):
-                # Priming restarts and keeps the lines it holds, so the read count is lost
-                self.read_bursts = None
-                self.priming_reads = None
-                if self.pending_read_errors:
-                    raise ScenarioError(f"priming restart at cycle {last} with read errors to come")
+            if part in ("coefficients", "mode") and self.frame is not None and self.frame.boundary is not None:
+                self.window_packet(last)
         else:
             self.set_flag("packet_error")
             if distance is not None and distance < LATE_PACKET_CYCLES + LATE_PACKET_GUARD:
                 raise ScenarioError(f"bad packet at cycle {last} ends inside the late window")
             if self.primed and part in ("coefficients", "mode"):
                 raise ScenarioError(f"bad {part} packet at cycle {last} after priming started")
+            if part in ("coefficients", "mode") and self.restart_ready():
+                raise ScenarioError(f"bad {part} packet at cycle {last} may start priming")
+
+    def restart_ready(self):
+        """A coefficient or mode packet now would start the stopped previous path."""
+        record = self.read_record
+        return (not self.primed and self.frame is not None and self.frame.boundary is not None
+                and self.config.upcoming("mode").overdrive and record is not None
+                and (record.state != "failed" or record.unsure))
+
+    def window_packet(self, t):
+        """A good coefficient or mode packet between the frame boundary and the next frame start.
+
+        A running previous path restarts with the upcoming set, or stops when that set has
+        overdrive off. A stopped one starts again from reference line 0 when the upcoming set has
+        overdrive on and the read buffer's record has not failed.
+        """
+        if self.primed:
+            self.primed = self.config.upcoming("mode").overdrive
+        elif self.restart_ready():
+            if self.read_record.unsure:
+                raise ScenarioError(f"packet at cycle {t} restarts priming on a reference that the link "
+                                    f"drop may have failed")
+            if self.mem_low or t < self.link_up_at:
+                raise ScenarioError(f"packet at cycle {t} may find the read link down")
+            self.primed = True
+        else:
+            return
+
+        # Priming keeps the lines it holds, fetches them again or stops, so the read count is lost
+        self.read_bursts = None
+        self.priming_reads = None
+        if self.primed and self.pending_read_errors:
+            raise ScenarioError(f"priming restart at cycle {t} with read errors to come")
 
     # Frames
 
-    def record_written(self, record, t):
+    def written_at(self, record, t, primed=False):
+        """Whether every response of the record is in by cycle t: True, False, or None when that
+        depends on AXI timing. With primed, also whether priming has fetched its lines since."""
         if record.state == "written":
             return True
-        if record.state != "writing" or record.end is None:
+        if record.state != "writing" or record.end is None or t < record.end:
             return False
         if t - record.end < OUTCOME_EARLIEST:
             return False
@@ -493,14 +552,34 @@ class Model:
                                     f"of the frame ending at cycle {record.end}")
             if t < end:
                 return False
-            if t - end < HOLD_SETTLE_CYCLES:
-                raise ScenarioError(f"frame start at cycle {t} comes before the held responses settle")
+
+            # Priming reads a line only after its response, so held priming lines are fetched after the hold
+            settle = self.hold_settle(start, end)
+            if primed and self.priming_held(record, start):
+                settle += self.read_settle
+            return None if t - end < settle else True
+        return None if t - record.end < self.write_settle else True
+
+    def hold_settle(self, start, end):
+        """Edges after a hold until its outcomes are in. The hold may queue a line answer for each
+        of at most eight outstanding bursts, and two frame outcomes."""
+        answers = sum(1 for record in self.records if record is not None
+                      for line_end in record.line_ends.values() if start < line_end + self.write_settle and line_end < end)
+        entries = min(answers, 8) + 2
+        return HOLD_SETTLE_CYCLES + OUTCOME_ROUND_TRIP * ((entries - 1) // 4)
+
+    def priming_held(self, record, start):
+        """A hold from start may hold the response of a line that priming reads."""
+        last = min(self.taps + 1, record.height // 2) - 1
+        return start < record.line_ends[last] + self.write_settle
+
+    def record_written(self, record, t):
+        written = self.written_at(record, t, primed=True)
+        if written is None:
+            raise ScenarioError(f"frame start at cycle {t} comes before the reference settles and is primed")
+        if written:
             record.state = "written"
-            return True
-        if t - record.end < self.write_settle:
-            raise ScenarioError(f"frame start at cycle {t} comes before the reference settles")
-        record.state = "written"
-        return True
+        return written
 
     def frame_start(self, t):
         if t < self.link_up_at:
@@ -523,6 +602,12 @@ class Model:
         width, height = active["size"]
         mode = active["mode"]
         frame = Frame(t, width, height, self.lookup(active["table"]), active["coefficients"])
+
+        # Priming that a read stall held must be done, unless the link dropped during the stall
+        if self.stalled_priming is not None:
+            raise ScenarioError(f"read stall during the priming before cycle {t}")
+        if self.primed and any(end > t - self.read_settle for end in self.read_stalls):
+            raise ScenarioError(f"read stall ends too close to the frame start at cycle {t}")
 
         # Overdrive decision
         record = self.read_record if self.primed else None
@@ -642,7 +727,7 @@ class Model:
             return
         if frame.boundary is not None:
             if self.primed:
-                raise ScenarioError(f"read stall at cycle {t} during priming")
+                self.stalled_priming = t + stall
             return
         if not frame.computing:
             return

@@ -1,27 +1,39 @@
 # Write stalls: one within the 0.5 us budget, then one long enough to overflow the write FIFO.
-# Then small frames whose write responses are held, so that two outcomes arrive together just
-# before a frame start.
+# Then small frames whose write responses are held, so that line answers and two outcomes
+# leave together and fill the outcome FIFO, and taller frames where one line answer and an
+# outcome leave back to back just before a frame start.
 
 from config import size_packet
 from stimulus import (SHORT_SIZE, FrameEvents, FrameTiming, Scenario, interpolating_coefficients, mem_cycles,
                       moving_pattern, overdrive_table, send_frame, setup_packets, start_run)
-from tcon_od import MEM_PERIOD_NS, PIX_PERIOD_NS, SETTLE_CYCLES, AxiSettings, mem_to_pix
+from tcon_od import (HOLD_SETTLE_CYCLES, MEM_PERIOD_NS, OUTCOME_ROUND_TRIP, PIX_PERIOD_NS, SETTLE_CYCLES, AxiSettings,
+                     mem_to_pix)
 
-# Five reference lines of one burst each. Priming reads lines 0 to TAPS-1-h, which for every
-# TAPS from 3 to 6 were written a line pair before the frame boundary.
+# Five reference lines of one burst each, so each line is answered by one response
 SMALL_SIZE = (16, 10)
 SMALL_PERIOD = 96
 SMALL_BLANK_LINES = 4
 
-# Edges from the end of the hold to the frame start that needs the second outcome
-OUTCOME_MARGIN = 17
-
+READ_LATENCY = (4, 24)
 WRITE_LATENCY = (4, 12)
+
+# Edges from the end of the hold to the frame start that needs the second outcome. The hold
+# queues up to ten entries for the outcome FIFO, and priming reads a line only after its answer,
+# so the frame start leaves time for both after the hold.
+PRIMING_MARGIN = HOLD_SETTLE_CYCLES + 2 * OUTCOME_ROUND_TRIP + SETTLE_CYCLES + mem_to_pix(READ_LATENCY[1])
+
+# Eight reference lines, of which priming reads lines 0 to TAPS at most. The line time lets the
+# responses of those lines settle before the last line starts. The held outcome reaches its
+# record 10 edges after the hold, and the frame start that needs it comes at the model's bound.
+TALL_SIZE = (16, 16)
+TALL_PERIOD = 140
+OUTCOME_MARGIN = HOLD_SETTLE_CYCLES
 
 
 def build(taps):
     timing = FrameTiming(SHORT_SIZE)
     small = FrameTiming(SMALL_SIZE, SMALL_PERIOD, SMALL_BLANK_LINES)
+    tall = FrameTiming(TALL_SIZE, TALL_PERIOD, SMALL_BLANK_LINES)
     packets = setup_packets(SHORT_SIZE, table=overdrive_table(3), coefficients=interpolating_coefficients(taps, 4))
     stimulus = start_run(packets)
 
@@ -34,12 +46,13 @@ def build(taps):
 
     stalls = [(starts[1][5] + 20, mem_cycles(500)), (starts[2][3] + 20, 1000)]
 
-    # Small frame 0 passes through on the size change and writes. Its last responses are held
-    # until small frame 1 has written its whole reference, so small frame 1 passes through and
-    # both outcomes leave the write master back to back. Small frame 2 starts OUTCOME_MARGIN
-    # edges after the hold and is overdriven from small frame 1. The two are the sixth and
-    # seventh outcomes since the link came up, so the seventh is pushed while the sixth is still
-    # in the outcome FIFO with its read pointer at 5. The hold ends a little after small frame 1's
+    # Small frame 0 passes through on the size change and writes. Its last line's response is
+    # held until small frame 1 has written its whole reference, so small frame 1 passes through.
+    # At the end of the hold the write master pushes small frame 0's last line answer and
+    # outcome, then small frame 1's five line answers and outcome, back to back. Eight entries are
+    # twice the outcome FIFO's depth, so the master waits on a full FIFO and both outcomes are
+    # pushed while older entries are still in it. Small frame 2 starts PRIMING_MARGIN edges after
+    # the hold and is overdriven from small frame 1. The hold ends a little after small frame 1's
     # responses would have settled without it.
     unblanked = FrameTiming(SMALL_SIZE, SMALL_PERIOD, 0)
     small_starts = [send_frame(stimulus, small, moving_pattern(SMALL_SIZE, 0))]
@@ -49,10 +62,30 @@ def build(taps):
     hold_end = small_starts[1][-1] + last_pair + SETTLE_CYCLES + mem_to_pix(WRITE_LATENCY[1]) + 9
     hold_length = round((hold_end - hold_start) * PIX_PERIOD_NS / MEM_PERIOD_NS)
     hold_end = hold_start + mem_to_pix(hold_length)
+    stimulus.until(hold_end + PRIMING_MARGIN)
+    send_frame(stimulus, small, moving_pattern(SMALL_SIZE, 2), FrameEvents(blank_packets=[size_packet(*TALL_SIZE)]))
+    holds = [(hold_start, hold_length)]
+
+    # Tall frame 0 passes through on the size change and writes, and tall frame 1 is overdriven
+    # with only the response of its last line held. That line's answer and the frame's outcome
+    # are then pushed back to back. They are entries 73 and 74 since the link came up (nine for
+    # each complete short frame, three for the abandoned one, six for each small frame, nine for
+    # tall frame 0 and seven for tall frame 1 before its last line), so the outcome is pushed
+    # while the answer is still in the FIFO with the read pointer at 1. Tall frame 2 starts
+    # OUTCOME_MARGIN edges after the hold and is overdriven from tall frame 1, whose priming
+    # lines were answered before the hold.
+    unblanked_tall = FrameTiming(TALL_SIZE, TALL_PERIOD, 0)
+    tall_starts = [send_frame(stimulus, tall, moving_pattern(TALL_SIZE, 0))]
+    tall_starts.append(send_frame(stimulus, unblanked_tall, moving_pattern(TALL_SIZE, 1)))
+    hold_start = tall_starts[1][-1]
+    hold_end = tall_starts[1][-1] + last_pair + SETTLE_CYCLES + mem_to_pix(WRITE_LATENCY[1]) + 9
+    hold_length = round((hold_end - hold_start) * PIX_PERIOD_NS / MEM_PERIOD_NS)
+    hold_end = hold_start + mem_to_pix(hold_length)
     stimulus.until(hold_end + OUTCOME_MARGIN)
-    send_frame(stimulus, small, moving_pattern(SMALL_SIZE, 2))
+    send_frame(stimulus, tall, moving_pattern(TALL_SIZE, 2))
+    holds.append((hold_start, hold_length))
     stimulus.idle(200)
 
-    axi = AxiSettings(seed=106, read_latency=(4, 24), write_latency=WRITE_LATENCY, ready_stall_pct=0,
-                      write_stalls=stalls, response_holds=[(hold_start, hold_length)])
+    axi = AxiSettings(seed=106, read_latency=READ_LATENCY, write_latency=WRITE_LATENCY, ready_stall_pct=0,
+                      write_stalls=stalls, response_holds=holds)
     return Scenario(stimulus, axi)

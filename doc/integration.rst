@@ -19,12 +19,13 @@ Views
 -----
 
 ``make views`` writes the hand-off views from the final database, each in an
-openroad session of its own. The GDS and SPEF are those of the flow's final
-stage. The abstract LEF and the two Liberty models are committed in
-``views/`` as generated files, copied from the release run; the sign-off
-configuration lists them under ``[[rebuilt]]``, so that every sign-off run
-holds them equal to the views it has just rebuilt (Liberty figures within
-1%). The GDS, netlist, SPEF and mode SDCs are built, never committed.
+openroad session of its own. The GDS and SPEFs are those of the flow's final
+stage, and each Liberty model is written with the SPEF of its own corner.
+The abstract LEF and the two Liberty models are committed in ``views/`` as
+generated files, copied from the release run; the sign-off configuration
+lists them under ``[[rebuilt]]``, so that every sign-off run holds them
+equal to the views it has just rebuilt (Liberty figures within 1%). The
+GDS, netlist, SPEFs and mode SDCs are built, never committed.
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +52,11 @@ holds them equal to the views it has just rebuilt (Liberty figures within
      - each mode as the tools read it, with the port delays resolved to
        their reference registers
    * - SPEF
-     - ``build/flow/6_final.spef``
-     - one extraction at the nominal rules
+     - ``build/flow/6_final.spef``, ``6_final_slow.spef``,
+       ``6_final_fast.spef``
+     - one extraction at the nominal rules for the typical corner, and the
+       same scaled to sign-off's RC corners: 1.11 times for the slow corner
+       (maximum RC) and 0.89 times for the fast one (minimum RC)
    * - power
      - ``power_table.json`` of ``make workload-power``
      - power of the three bench workloads, by part
@@ -277,8 +281,8 @@ model of one corner: a Verilog top (written to the build folder) that
 instances the block, a die 50 um larger on every side with the block in its
 middle, and each top port on the die edge beside its block pin. In one
 session for each corner it times every port through the model, then times the
-routed netlist with its SPEF on the same terms (no derates, no port drivers,
-the loads above) and compares the two port by port. It fails on a view that
+routed netlist with that corner's SPEF on the same terms (no derates, no port
+drivers, the loads above) and compares the two port by port. It fails on a view that
 cannot be read, a port missing from the LEF or the Liberty, a pin off its edge
 or layer, a difference above 10 ps in a setup or hold time at an input, in a
 clock-to-output delay or in the clock insertion, and on a negative slack of a

@@ -1283,7 +1283,9 @@ the gate. The script finds these gates by a fan-in query from each root
 gate's enable.
 
 The insertion and skew script (``make clock-insertion``) measures every
-``pix_clk`` sink, gated, free-running and macro clock pins alike. With
+``pix_clk`` sink, gated, free-running and macro clock pins alike. On the
+final database it reads the final stage's SPEFs at sign-off's RC corners,
+the maximum RC at the slow corner and the minimum at the fast one. With
 placement parasitics on place-5e the tree gives 2.79 to 3.06 ns at the slow
 corner (run cts-2), set by the fetch branch's region at the north of the
 array.

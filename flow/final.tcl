@@ -13,14 +13,26 @@ write_def $build/6_final.def
 write_verilog $build/6_final.v
 write_sdc $build/6_final.sdc
 
-# One extraction serves both corners: the rules have a single process corner
+# Parasitics at nominal RC for the typical corner, then scaled to
+# sign-off's RC corners as in flow/extract.tcl, one SPEF a corner. The slow
+# scene reads the maximum RC and the fast scene the minimum.
+source flow/extract.tcl
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+set applied 1.0
+foreach {corner scale} $rc_scale {
+  set factor [expr {$scale / $applied}]
+  adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+  set applied $scale
+  write_spef $build/6_final_$corner.spef
+}
+foreach {corner scale} $rc_scale {
+  read_spef -corner $corner $build/6_final_$corner.spef
+}
 
 set report [open $build/final_timing.rpt w]
-puts $report "Worst slack with extracted parasitics"
+puts $report "Worst slack, extracted at sign-off's RC corners (slow max RC, fast min RC)"
 foreach scene {slow fast} {
   foreach clock {pix_clk mem_clk} {
     foreach delay {max min} {

@@ -60,7 +60,7 @@ ECO_COMMON = flow/eco_common.tcl flow/extract.tcl flow/global_route.tcl flow/clo
 STAGE_INPUTS_eco1 = flow/eco_repair.tcl $(ECO_COMMON)
 STAGE_INPUTS_eco2 = flow/eco.tcl $(ECO_COMMON)
 STAGE_INPUTS_eco = flow/eco_close.tcl $(ECO_COMMON)
-STAGE_INPUTS_final = flow/final.tcl $(FLOW_SETUP) $(FLOW_SDC)
+STAGE_INPUTS_final = flow/final.tcl flow/extract.tcl $(FLOW_SETUP) $(FLOW_SDC)
 
 .PHONY: stage-inputs
 $(FLOW_BUILD)/stamps/%.sha: stage-inputs
@@ -146,27 +146,32 @@ flow-clean:
 	rm -rf $(FLOW_BUILD)
 
 # Hand-off views: GDS, abstract LEF, Liberty at each corner, netlist, SPEF and
-# SDC. GDS and SPEF stay as the flow built them. The models, LEF, netlist and
-# mode SDCs go to VIEWS_BUILD, one openroad session for each.
+# SDC. GDS and SPEFs stay as the flow built them: nominal RC for the typical
+# corner, maximum RC for slow and minimum for fast. The models, LEF, netlist
+# and mode SDCs go to VIEWS_BUILD, one openroad session for each, and each
+# reads the SPEF of its own corner.
 VIEWS_BUILD ?= $(FLOW_BUILD)
 VIEWS_RUN = VIEWS_BUILD=$(VIEWS_BUILD) $(OPENROAD)
 VIEWS_SDC_func = $(FLOW_SDC)
 VIEWS_SDC_shift = $(FLOW_SHIFT_SDC)
+FLOW_SPEFS = $(FLOW_BUILD)/6_final.spef $(FLOW_BUILD)/6_final_slow.spef $(FLOW_BUILD)/6_final_fast.spef
 
 .PHONY: views
-views: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/6_final.spef \
+views: $(FLOW_BUILD)/6_final.gds $(FLOW_SPEFS) \
   $(VIEWS_BUILD)/tcon_od_slow.lib $(VIEWS_BUILD)/tcon_od_fast.lib $(VIEWS_BUILD)/tcon_od.lef \
   $(VIEWS_BUILD)/tcon_od_func.sdc $(VIEWS_BUILD)/tcon_od_shift.sdc $(VIEWS_BUILD)/tcon_od.v
 
-$(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb ;
+$(FLOW_SPEFS): $(FLOW_BUILD)/6_final.odb ;
 
-$(VIEWS_BUILD)/tcon_od_%.lib: $(FLOW_BUILD)/6_final.odb flow/views.tcl constraints/tcon_od_views.sdc $(FLOW_SDC)
+$(VIEWS_BUILD)/tcon_od_%.lib: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final_%.spef flow/views.tcl \
+  constraints/tcon_od_views.sdc $(FLOW_SDC)
 	mkdir -p $(VIEWS_BUILD)
 	VIEW_STEP=$* $(VIEWS_RUN) -log $(VIEWS_BUILD)/views_$*.log flow/views.tcl
 
 $(VIEWS_BUILD)/tcon_od.lef: $(VIEWS_BUILD)/tcon_od_slow.lib ;
 
-$(VIEWS_BUILD)/tcon_od_%.sdc: $(FLOW_BUILD)/6_final.odb flow/views.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+$(VIEWS_BUILD)/tcon_od_%.sdc: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final_slow.spef $(FLOW_BUILD)/6_final_fast.spef \
+  flow/views.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC)
 	mkdir -p $(VIEWS_BUILD)
 	VIEW_STEP=$* VIEW_SDC=$(VIEWS_SDC_$*) $(VIEWS_RUN) -log $(VIEWS_BUILD)/views_$*.log flow/views.tcl
 

@@ -1,7 +1,9 @@
 # Hand-off views of the routed block, one openroad session for each step:
 # the Liberty model of a corner (slow also writes the abstract LEF), or the
 # constraints of a mode (func also writes the netlist). With both corners
-# loaded, the fast model would take the slow clock-to-output.
+# loaded, the fast model would take the slow clock-to-output. Each corner
+# reads the final stage's SPEF of its own RC corner (6_final_slow.spef at
+# maximum RC, 6_final_fast.spef at minimum).
 set step $::env(VIEW_STEP)
 set build $::env(FLOW_BUILD)
 set views $::env(VIEWS_BUILD)
@@ -46,7 +48,7 @@ if {$step in {func shift}} {
   set ::env(SIGNOFF_MODE) $step
   read_sdc $::env(VIEW_SDC)
   foreach scene $scenes {
-    read_spef -corner $scene $build/6_final.spef
+    read_spef -corner $scene $build/6_final_$scene.spef
   }
   write_sdc -no_timestamp $views/tcon_od_$step.sdc
   if {$step eq "func"} {
@@ -56,7 +58,7 @@ if {$step in {func shift}} {
 } else {
   set ::env(SIGNOFF_MODE) func
   read_sdc constraints/tcon_od_views.sdc
-  read_spef $build/6_final.spef
+  read_spef $build/6_final_$step.spef
 
   set lib $views/tcon_od_$step.lib
   write_timing_model -library_name tcon_od_$step $lib

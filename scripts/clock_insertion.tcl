@@ -25,7 +25,11 @@ set_propagated_clock [all_clocks]
 if {$spef_slow ne ""} {
   read_spef -corner slow $spef_slow
   read_spef -corner fast $spef_fast
-  set parasitics "SPEF $spef_slow (slow), $spef_fast (fast)"
+  if {$spef_fast eq $spef_slow} {
+    set parasitics "SPEF $spef_slow for both scenes"
+  } else {
+    set parasitics "SPEF $spef_slow (slow), $spef_fast (fast)"
+  }
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate"

@@ -104,9 +104,12 @@ proc port_timing {channel} {
   }
 }
 
-# Liberty files named by corner
+# Liberty and SPEF files named by corner
 proc corner_lib {corner} {
   return [string map [list @corner@ $corner] $::env(INTEGRATION_LIB)]
+}
+proc corner_spef {corner} {
+  return [string map [list @corner@ $corner] $::env(INTEGRATION_SPEF)]
 }
 
 # Steps
@@ -141,12 +144,12 @@ if {$step eq "block"} {
     rename $command {}
     rename block_$command $command
   }
-  read_spef $::env(INTEGRATION_SPEF)
+  read_spef [corner_spef $corner]
   set_load 0.010 [all_outputs]
   set_load 0.020 [get_ports -filter "direction == output" axi_*]
 
   set channel [open $out/block_$corner.txt w]
-  puts $channel "# routed netlist $::env(INTEGRATION_NETLIST), SPEF $::env(INTEGRATION_SPEF), $corner corner"
+  puts $channel "# routed netlist $::env(INTEGRATION_NETLIST), SPEF [corner_spef $corner], $corner corner"
   foreach port [all_inputs] {
     puts $channel "port [get_full_name $port] input"
   }

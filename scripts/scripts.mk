@@ -17,12 +17,15 @@ CLOCK_INSERTION = mkdir -p $(4) && CLOCK_ODB=$(1) CLOCK_SPEF=$(2) CLOCK_SPEF_FAS
 gating-share:
 	$(call GATING_SHARE,$(CLOCK_SCRIPTS_DB),$(GATING_OUT))
 
-# On the flow's final database the final SPEF is read unless another is
-# given: make signoff of release-1 measured the routed tree with placement
-# estimates (2.77 to 3.31 ns) where its SPEF gives 2.51 to 3.82 ns
-CLOCK_SPEF_DEFAULT = $(if $(ODB),$(SPEF),$(or $(SPEF),$(FLOW_BUILD)/6_final.spef))
+# On the flow's final database the final stage's SPEFs at sign-off's RC
+# corners are read unless others are given: maximum RC for the slow scene,
+# minimum for the fast one. make signoff of release-1 measured the routed
+# tree with placement estimates (2.77 to 3.31 ns) where its SPEF gives 2.51
+# to 3.82 ns. A SPEF given without SPEF_FAST serves both scenes.
+CLOCK_SPEF_SLOW = $(if $(ODB),$(SPEF),$(or $(SPEF),$(FLOW_BUILD)/6_final_slow.spef))
+CLOCK_SPEF_FAST = $(if $(or $(ODB),$(SPEF)),$(SPEF_FAST),$(FLOW_BUILD)/6_final_fast.spef)
 clock-insertion:
-	$(call CLOCK_INSERTION,$(CLOCK_SCRIPTS_DB),$(CLOCK_SPEF_DEFAULT),$(SPEF_FAST),$(CLOCK_OUT))
+	$(call CLOCK_INSERTION,$(CLOCK_SCRIPTS_DB),$(CLOCK_SPEF_SLOW),$(CLOCK_SPEF_FAST),$(CLOCK_OUT))
 
 # Each mutant must fail on its own bar; a crash or a pass fails the target
 gating-share-mutant:
@@ -94,18 +97,20 @@ fourstate-mutant:
 	$(call FOURSTATE_MUTANT,axi_awvalid)
 	$(call FOURSTATE_MUTANT,stat_packet_error)
 
-# A SPEF without the pix_clk port net must fail the annotation check
+# SPEFs without the pix_clk port net must fail the annotation check; the
+# SPEFs are those that make clock-insertion reads
 clock-insertion-spef-mutant:
-	@test -n "$(SPEF)" || (echo "SPEF is required"; exit 1)
+	@test -n "$(CLOCK_SPEF_SLOW)" || (echo "SPEF is required with ODB"; exit 1)
 	@mkdir -p $(CLOCK_OUT)/mutant
-	python3 scripts/mutate_spef_drop_net.py $(SPEF) $(CLOCK_OUT)/mutant/no_clock_slow.spef pix_clk
-	python3 scripts/mutate_spef_drop_net.py $(or $(SPEF_FAST),$(SPEF)) $(CLOCK_OUT)/mutant/no_clock_fast.spef pix_clk
+	python3 scripts/mutate_spef_drop_net.py $(CLOCK_SPEF_SLOW) $(CLOCK_OUT)/mutant/no_clock_slow.spef pix_clk
+	python3 scripts/mutate_spef_drop_net.py $(or $(CLOCK_SPEF_FAST),$(CLOCK_SPEF_SLOW)) $(CLOCK_OUT)/mutant/no_clock_fast.spef pix_clk
 	@if $(call CLOCK_INSERTION,$(CLOCK_SCRIPTS_DB),$(CLOCK_OUT)/mutant/no_clock_slow.spef,$(CLOCK_OUT)/mutant/no_clock_fast.spef,$(CLOCK_OUT)/mutant/no_clock) > $(CLOCK_OUT)/mutant/no_clock.log 2>&1; then echo "SPEF mutant passed the insertion check"; exit 1; fi
 	grep "^FAIL clock net driven by pix_clk has no parasitics" $(CLOCK_OUT)/mutant/no_clock.log
 
 # Workload power ratios and SRAM enable duty: make workload-power
 # [NETLIST=... SPEF=...], or ODB=... for a placed database with parasitics
-# estimated from placement; and the runs that must fail
+# estimated from placement; and the runs that must fail. Power is taken at
+# the typical corner, so the final stage's nominal SPEF is the default.
 POWER_OUT ?= build/scripts/power
 POWER_MUTANT_OUT ?= build/scripts/power_mutant
 POWER_ARGS = $(if $(ODB),--odb $(ODB) $(if $(NETLIST),--netlist $(NETLIST)) $(if $(SPEF),--spef $(SPEF)),\
@@ -136,14 +141,14 @@ workload-power-mutant:
 
 # Integrator's check of the hand-off views against the routed block: make
 # integration-check [VIEWS_BUILD=...], and a damaged LEF and Liberty that
-# must fail it. The damaged views are timed against the block results of the
+# must fail it. The block is timed at each corner with that corner's SPEF. The damaged views are timed against the block results of the
 # last make integration-check.
 INTEGRATION_VIEWS = $(or $(VIEWS_BUILD),$(FLOW_BUILD))
 INTEGRATION_OUT ?= build/integration/check
 INTEGRATION_RUN = timeout 1200 openroad -no_init -no_splash -exit -threads 1
 # LEF, Liberty with @corner@ for the corner, report folder
 INTEGRATION_ENV = INTEGRATION_LEF=$(1) INTEGRATION_LIB=$(2) INTEGRATION_OUT=$(3) \
-	INTEGRATION_NETLIST=$(INTEGRATION_VIEWS)/tcon_od.v INTEGRATION_SPEF=$(FLOW_BUILD)/6_final.spef \
+	INTEGRATION_NETLIST=$(INTEGRATION_VIEWS)/tcon_od.v INTEGRATION_SPEF=$(FLOW_BUILD)/6_final_@corner@.spef \
 	INTEGRATION_SDC=constraints/tcon_od_views.sdc
 # step, corner, LEF, Liberty, report folder
 INTEGRATION_STEP = INTEGRATION_STEP=$(1) INTEGRATION_CORNER=$(2) $(call INTEGRATION_ENV,$(3),$(4),$(5)) \

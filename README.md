@@ -99,9 +99,10 @@ runs `signoff --early` on the placed database.
 
 `make signoff` rebuilds every result from a clean checkout: the flow to GDS
 and the hand-off views (`make views`: GDS, abstract LEF, Liberty at both
-corners, netlist, SPEF and SDC in `build/flow`), the whole sign-off run in
-both modes, and the project's own checks with their failing-input runs,
-the integrator's check of the views among them. `make -j2 signoff` runs the
+corners, netlist, SPEFs at nominal RC and at both RC corners, and SDC in
+`build/flow`), the whole sign-off run in both modes, and the project's own
+checks with their failing-input runs, the integrator's check of the views
+among them. `make -j2 signoff` runs the
 sign-off and the project's checks side by side; it ends with a non-zero
 status while any check misses its bar. In the release run (release-4)
 synthesis took 1 minute, placement 7 (4 threads), the clock stage 8,

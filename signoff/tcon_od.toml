@@ -73,9 +73,9 @@ reason = "Gray pointers and link flags of the four FIFOs, each through a two-sta
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_write.u_write_fifo.storage[*][*]_reg", "u_write.u_outcome_fifo.storage[*]_reg",
+from = ["u_write.u_write_fifo.storage[*][*]_reg", "u_write.u_outcome_fifo.storage[*][*]_reg",
   "u_read.u_request_fifo.storage[*][*]_reg", "u_read.u_read_fifo.storage[*][*]_reg"]
-to = ["u_write.u_write_fifo.rd_data[*]_reg", "u_write.u_outcome_fifo.rd_data_reg",
+to = ["u_write.u_write_fifo.rd_data[*]_reg", "u_write.u_outcome_fifo.rd_data[*]_reg",
   "u_read.u_request_fifo.rd_data[*]_reg", "u_read.u_read_fifo.rd_data[*]_reg"]
 reason = "FIFO words, read only once the write pointer that covers them has come through its synchronizer"
 

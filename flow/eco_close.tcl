@@ -3,9 +3,7 @@
 # rounds and the earlier repairs leave, all with the routed wires' delays:
 #
 # - register clock pins whose slew at the slow corner exceeds
-#   clock_slew_ns get a clock buffer at the middle of their group (split
-#   where pins lie more than clock_group_um apart in x or in y), kept only
-#   where the legalizer places it within clock_move_um of that middle. On
+#   clock_slew_ns get a clock buffer at the middle of their group. On
 #   release-4 the worst of them were leaf nets of the configuration
 #   registers' shadow table, each a sg13g2_buf_16 beside its gate driving
 #   six registers 330 um away and spread over 450 um (0.325 ns at the slow
@@ -30,8 +28,6 @@ source flow/eco_common.tcl
 set clock_slew_ns 0.19
 set clock_leaf_cell sg13g2_buf_8
 set clock_group_um 150
-set clock_move_um 40
-set clock_leaf_points {}
 set driver_buffer_cell sg13g2_buf_4
 set gate_buffer_cell sg13g2_buf_4
 
@@ -95,9 +91,18 @@ proc clock_leaf_buffers {bound cell group_um log} {
   set added 0
   dict for {net_name sinks} $by_net {
     set groups {}
-    foreach column [split_by_gap $sinks 0 $group_um] {
-      lappend groups {*}[split_by_gap $column 1 $group_um]
+    set group {}
+    set last ""
+    foreach sink [lsort -real -index 0 $sinks] {
+      set x [lindex $sink 0]
+      if {$last ne "" && $x - $last > $group_um} {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $sink
+      set last $x
     }
+    lappend groups $group
     foreach group $groups {
       set sx 0.0
       set sy 0.0
@@ -118,85 +123,12 @@ proc clock_leaf_buffers {bound cell group_um log} {
       # insert_buffer appends a number to the names given
       set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
       $net setSigType CLOCK
-      dict set ::clock_leaf_points [[[$net getFirstOutput] getInst] getName] $point
       incr added
       puts $log [format "%s on %s: %d sinks up to %.3f ns, at %.1f %.1f" \
         [[[$net getFirstOutput] getInst] getName] $net_name $n $worst {*}$point]
     }
   }
   return $added
-}
-
-# Sinks sorted by one coordinate (index 0 for x, 1 for y), split where the
-# next lies more than gap_um further on
-proc split_by_gap {sinks index gap_um} {
-  set groups {}
-  set group {}
-  set last ""
-  foreach sink [lsort -real -index $index $sinks] {
-    set value [lindex $sink $index]
-    if {$last ne "" && $value - $last > $gap_um} {
-      lappend groups $group
-      set group {}
-    }
-    lappend group $sink
-    set last $value
-  }
-  lappend groups $group
-  return $groups
-}
-
-# Legalize the clock leaf buffers with every older cell locked, and take out
-# each one that lands more than move_um from its group's middle: its sinks
-# go back to the net they came from. The others stay locked until the
-# reroute, so the cells added after them cannot push them away. On the
-# first layout of the mended RTL the legalizer put one of them 350 um from
-# its registers, beyond a full pin-channel row, and made those registers
-# among the latest pix_clk sinks (3.016 ns at maximum RC against the 3.0 ns
-# cap); another, for a group spread in y, sat 460 um from the latest one
-# (3.026 ns, skew 0.625 ns against 0.6 ns).
-proc clock_leaf_placement {before move_um log} {
-  set block [ord::get_db_block]
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  set removed 0
-  foreach {name point} $::clock_leaf_points {
-    set inst [$block findInst $name]
-    set box [$inst getBBox]
-    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set moved [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
-    if {$moved <= $move_um} {
-      continue
-    }
-    set source [[$inst findITerm A] getNet]
-    set output [$inst findITerm X]
-    set net [$output getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm getInst] ne $inst} {
-        $iterm disconnect
-        $iterm connect $source
-      }
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    dict unset ::clock_leaf_points $name
-    incr removed
-    puts $log [format "%s taken out: legalized %.0f um from its group's middle" $name $moved]
-  }
-  dict for {name point} $::clock_leaf_points {
-    [$block findInst $name] setPlacementStatus LOCKED
-  }
-  return $removed
 }
 
 # Drivers of the slew and capacitance misses (not macros, not clock nets):
@@ -344,8 +276,6 @@ set before [snapshot]
 global_route -start_incremental
 set count [clock_leaf_buffers $clock_slew_ns $clock_leaf_cell $clock_group_um $log]
 stamp "$count clock buffers beside late-slewing registers"
-set count [clock_leaf_placement $before $clock_move_um $log]
-stamp "$count clock buffers taken out, legalized too far from their registers"
 lassign [driver_fixes $build/eco_electrical_second.rpt $driver_buffer_cell $log] resized buffered
 stamp "electrical misses: $resized drivers sized up, $buffered buffered"
 set count [macro_pin_buffers $build/eco_electrical_macro.rpt 0.5]
@@ -353,9 +283,6 @@ stamp "$count buffers beside macro pins"
 repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_utilization 80
 reroute $before {} third
-dict for {name point} $clock_leaf_points {
-  [$block findInst $name] setPlacementStatus PLACED
-}
 
 # Antenna rounds: diodes, then gate area where a diode did not help
 for {set round 1} {$round <= 4} {incr round} {

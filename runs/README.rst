@@ -370,3 +370,30 @@ gcell edges. Area is cells and macros, with the utilization of the core.
      - not run
      - 2.52 (60%)
      - ``eco-10.rst``
+   * - function-4
+     - RTL bench, coverage and mutants on the mended RTL (priming behind the write responses, restarts of a stopped path, events behind the encoder's words); new runs prime_order, restart and line_events
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``function-4.rst``
+   * - release-6
+     - the release run of the mended RTL: make -j2 build/flow/5_eco2.odb at 69ed638, the third ECO session at a5f9fe4, final stage and views at 59e4983, make -j2 signoff at ef8bc3c and the sign-off again at cde15ac, in one folder; to GDS, views, the whole sign-off and the project's checks
+     - -0.003 / met (sign-off)
+     - -0.003
+     - +0.250 (slow), +0.021 (fast), sign-off
+     - none at placement or routing
+     - 0 markers (3 of 3 items)
+     - 2.52 (60%)
+     - ``release-6.rst``
+   * - eco-11 (reverted)
+     - make -o build/flow/5_eco2.odb views on a copy of release-6's folder at 7781578: clock leaf buffers grouped in y too and taken out where legalized more than 40 um away; no sign-off
+     - -0.277 / +0.005 (flow's extraction)
+     - -0.89
+     - +0.177 (slow), +0.021 (fast), flow
+     - not read
+     - not run
+     - 2.52 (60%)
+     - ``eco-11.rst``

@@ -36,7 +36,7 @@ Runs, all in one folder under ``/var/cache`` on a machine of 15 cores and
      - b6b31c5
      - ``signoff run signoff/tcon_od.toml --only crossings``
    * - sign-off again
-     - bdf1612
+     - cde15ac
      - ``make signoff-run SIGNOFF_FLAGS=--record``
 
 The ``-o`` keeps the flow's databases standing while ``design.json`` gains
@@ -44,7 +44,7 @@ bench runs, which synthesis does not read. Commit ccb66f6 then took the
 whole file out of the synthesis stamp, which holds the RTL files one by one.
 Because the stamp changed form, ``make -t views`` marked the databases up to
 date before the sign-off. No stage input that a database depends on differs
-between the run and bdf1612, and ``make views`` there does nothing.
+between the run and cde15ac, and ``make views`` there does nothing.
 
 Flow
 ----

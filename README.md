@@ -31,7 +31,7 @@ the release run, on the RTL as function-4 mended it (commits 5fd716f and
 69ed638): the flow to `5_eco2.odb` at 69ed638, the ECO stage's third session at a5f9fe4,
 the final stage with SPEFs at sign-off's RC corners and the views at
 59e4983, then `make -j2 signoff SIGNOFF_FLAGS=--record` at ef8bc3c and the
-sign-off alone again at bdf1612 (runs/release-6 gives each step). The flow
+sign-off alone again at cde15ac (runs/release-6 gives each step). The flow
 inputs of this checkout are those of the run, and only the synthesis stamp
 has changed form since (ccb66f6). Release-6's first sign-off failed
 crossings on the configuration only (the outcome FIFO is two bits wide

@@ -10,10 +10,9 @@ feed, clock and time it. Port behaviour is in the interface specification,
 and the design itself in the specification.
 
 The block is not signed off: the items that miss stand in the last section.
-Unless a paragraph names another run, the figures below come from the
-release run, release-4: ``make signoff`` from a clean checkout, taken on
-from its routed database at the release commit's ECO stage, on the frozen
-outline of 2,544 x 1,696 um (runs/release-4).
+Unless a paragraph names another run, the figures below come from
+release-6, the layout of the RTL as frozen at 69ed638 on the outline of
+2,544 x 1,696 um, its views and its first sign-off (run release-6).
 
 Views
 -----
@@ -22,7 +21,7 @@ Views
 openroad session of its own. The GDS and SPEFs are those of the flow's final
 stage, and each Liberty model is written with the SPEF of its own corner.
 The abstract LEF and the two Liberty models are committed in ``views/`` as
-generated files, copied from the release run; the sign-off configuration
+generated files, copied from release-6; the sign-off configuration
 lists them under ``[[rebuilt]]``, so that every sign-off run holds them
 equal to the views it has just rebuilt (Liberty figures within 1%). The
 GDS, netlist, SPEFs and mode SDCs are built, never committed.
@@ -80,9 +79,10 @@ chip may route over the block below TopMetal2.
 .. image:: integration_pins.png
 
 The pin map is drawn by ``scripts/pin_map.py`` from the committed abstract
-LEF of the release run (``$PYTHON_EXE scripts/pin_map.py views/tcon_od.lef
-doc/integration_pins.png``). Each pin is drawn as a 40 um mark so that it
-shows at this scale. Pin centres in the release views:
+LEF (``$PYTHON_EXE scripts/pin_map.py views/tcon_od.lef
+doc/integration_pins.png``), which every release since release-1 has
+rebuilt byte for byte. Each pin is drawn as a 40 um mark so that it shows
+at this scale. Pin centres:
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +118,7 @@ shows at this scale. Pin centres in the release views:
 
 The views stage checks that every signal pin of the LEF lies on its group's
 edge and layer and that both supply pins are on TopMetal1 alone, and stops
-otherwise. On the release views it found 372 signal pins and 2 supply pins
+otherwise. On release-6's views it found 372 signal pins and 2 supply pins
 in place.
 
 Supplies and static drop
@@ -170,15 +170,15 @@ in the area that each point serves (release-4):
      - 1243.86, 848.00
      - 12.90
 
-The sign-off's ``ir`` check gives the worst drop as 12.7 mV on VDD (1.06%
-of 1.2 V) and 12.9 mV on VSS (1.07%) at the bench's full-load activity
-(typical corner). The requirement allows 2% at 1.25 times full-load power,
-which is 1.6% (19.2 mV) at full-load power since static drop scales with the
-current. The block therefore takes 67% of the drop budget, and the chip's
-grid from its pads to the five TopMetal2 taps may drop at most 6.4 mV at
-full-load power (8.0 mV at 1.25 times) on each rail for the sum to hold. The
-feed points nearest the east half, where the overdrive table and its clock
-gates sit, see the most drop.
+The sign-off's ``ir`` check gives the worst drop as 12.4 mV on VDD (1.03%
+of 1.2 V) and 12.7 mV on VSS (1.06%) at the bench's full-load activity
+(typical corner, release-6). The requirement allows 2% at 1.25 times
+full-load power, which is 1.6% (19.2 mV) at full-load power since static
+drop scales with the current. The block therefore takes 66% of the drop
+budget, and the chip's grid from its pads to the five TopMetal2 taps may
+drop at most 6.5 mV at full-load power (8.1 mV at 1.25 times) on each rail
+for the sum to hold. The feed points nearest the east half, where the
+overdrive table and its clock gates sit, see the most drop.
 
 Clocks
 ------
@@ -188,8 +188,9 @@ scripted trunk to the centre of their registers. The Liberty models give the
 insertion delay from the clock pin to the registers as ``min_clock_tree_path``
 and ``max_clock_tree_path``.
 
-The figures are those of the committed models, which the release run
-(release-4) built:
+The figures are those of the committed models, which release-6 wrote from
+the SPEF of each corner (maximum RC at the slow corner, minimum at the
+fast one):
 
 .. list-table::
    :header-rows: 1
@@ -200,31 +201,34 @@ The figures are those of the committed models, which the release run
      - Skew (ns)
    * - ``pix_clk``
      - slow
-     - 2.048 to 2.605
-     - 0.557
+     - 2.062 to 2.729
+     - 0.667
    * - ``pix_clk``
      - fast
-     - 0.936 to 1.305
-     - 0.369
+     - 0.865 to 1.147
+     - 0.282
    * - ``mem_clk``
      - slow
-     - 1.327 to 1.719
-     - 0.392
+     - 1.432 to 1.668
+     - 0.236
    * - ``mem_clk``
      - fast
-     - 0.592 to 0.772
-     - 0.180
+     - 0.606 to 0.711
+     - 0.105
 
 These are without derates. The specification caps ``pix_clk`` insertion at
 3.0 ns and skew at 0.6 ns at the slow corner, because the formatter's clock
-is balanced against this block; with sign-off's 5% derates the release
-measures 2.36 to 2.87 ns, skew 0.51 ns (``make clock-insertion``), so both
-caps are met, with 0.13 and 0.09 ns to spare. The port budgets below count
-from the mean clock arrival at the block's registers, so the chip's tree
-must deliver the receiver's and the formatter's clocks at that mean. The
-integration check uses the midpoint of the model's insertion for it
-(2.33 ns slow, 1.12 ns fast on ``pix_clk``; 1.52 and 0.68 ns on
-``mem_clk``). ``mem_clk`` has no cap, but the memory controller's
+is balanced against this block. With sign-off's 5% derates, at every sink
+and on the same SPEFs, ``make clock-insertion`` measures 2.401 to 3.026 ns
+and a skew of 0.625 ns at the slow corner (1.000 to 1.252 ns and 0.252 ns
+at the fast one), so release-6 misses both caps, by 26 and 25 ps. The port
+budgets below count from the mean clock arrival at the block's registers,
+so the chip's tree must deliver the receiver's and the formatter's clocks
+at that mean. The integration check uses the midpoint of the model's
+insertion for it (2.40 ns slow, 1.01 ns fast on ``pix_clk``; 1.55 and
+0.66 ns on ``mem_clk``). ``mem_clk`` has no cap (``make
+clock-insertion`` gives 1.726 to 1.931 ns, skew 0.205 ns, at the slow
+corner and 0.718 to 0.799 ns at the fast one), but the memory controller's
 frame-store ports see the same budgets against it.
 
 Port budgets and loads
@@ -290,11 +294,11 @@ port budget through the model. ``make integration-check-mutant`` feeds it a
 LEF without ``vin_data[3]`` and a slow model whose ``vin_data[47]`` asks
 0.2 ns more setup, and must see it fail on both.
 
-On the release views (release-4's ``make signoff``) the check passed at
-both corners. Every pin was on its edge and layer, the model's clock
-insertion equalled the block's to the picosecond, and the largest
-difference at one port in a judged figure was 3 ps (``mem_rst_n`` setup).
-The worst figures by group, in ns:
+On release-6's views the check passed at both corners. Every pin was on
+its edge and layer, the model's clock insertion equalled the block's to the
+picosecond, and the largest difference at one port in a judged figure was
+2 ps (``axi_wdata[33]`` latest clock-to-output, slow corner). The worst
+figures by group, in ns:
 
 .. list-table::
    :header-rows: 1
@@ -305,45 +309,44 @@ The worst figures by group, in ns:
      - Fast, block / model
    * - setup at input
      - ``vin_*``
-     - 0.859 / 0.859
-     - 0.513 / 0.513
+     - 0.944 / 0.944
+     - 0.388 / 0.388
    * - hold at input
      - ``vin_*``
-     - 1.530 / 1.530
-     - 0.728 / 0.728
+     - 1.703 / 1.703
+     - 0.749 / 0.749
    * - setup at input
      - AXI inputs
-     - 0.502 / 0.502
-     - 0.157 / 0.157
+     - 0.675 / 0.675
+     - 0.205 / 0.205
    * - hold at input
      - AXI inputs
-     - 0.997 / 0.997
-     - 0.471 / 0.471
+     - 0.935 / 0.935
+     - 0.431 / 0.431
    * - clock-to-output, latest
      - ``vout_*``
-     - 4.961 / 4.961
-     - 2.146 / 2.146
+     - 5.008 / 5.008
+     - 1.878 / 1.878
    * - clock-to-output, latest
      - AXI outputs
-     - 2.369 / 2.367
-     - 1.029 / 1.027
+     - 3.108 / 3.107
+     - 1.182 / 1.181
    * - clock-to-output, earliest
      - ``vout_*``
-     - 3.382 / 3.445
-     - 1.472 / 1.512
+     - 3.067 / 3.137
+     - 1.266 / 1.308
    * - clock-to-output, earliest
      - AXI outputs
-     - 1.882 / 1.946
-     - 0.821 / 0.857
+     - 1.997 / 2.061
+     - 0.833 / 0.869
 
 The setup and hold times count from the clock edge at the block's clock pin,
-so they hold the insertion delay: ``vin_*`` needs its data held 1.53 ns after
+so they hold the insertion delay: ``vin_*`` needs its data held 1.70 ns after
 the ``pix_clk`` edge at the pin at the slow corner, which a receiver clocked
 at the block's mean register arrival provides.
 
 Slack of the budgets through the model, from the midpoint of the model's
-insertion (2.33 ns slow and 1.12 ns fast on ``pix_clk``, 1.52 and 0.68 ns
-on ``mem_clk``) and without derates:
+insertion (see Clocks) and without derates:
 
 .. list-table::
    :header-rows: 1
@@ -352,35 +355,36 @@ on ``mem_clk``) and without derates:
      - Slow, setup / hold
      - Fast, setup / hold
    * - ``vin_*``
-     - 0.649 / 0.746
-     - 2.200 / 0.343
+     - 0.495 / 0.642
+     - 2.440 / 0.207
    * - ``vout_*``
-     - 1.199 / 1.069
-     - 2.809 / 0.341
+     - 1.222 / 0.691
+     - 2.962 / 0.252
    * - ``stat_*``
-     - 2.298 / 1.017
-     - 3.246 / 0.378
+     - 1.600 / 1.348
+     - 3.070 / 0.452
    * - AXI inputs
-     - 0.519 / 0.475
-     - 1.705 / 0.161
+     - 0.319 / 0.565
+     - 1.680 / 0.177
    * - AXI outputs
-     - 1.700 / 0.373
-     - 2.199 / 0.125
+     - 0.987 / 0.461
+     - 2.021 / 0.160
 
 Every budget holds through the model at both corners. AXI inputs keep the
-least setup, 0.52 ns at the slow corner before the 5% derate that sign-off
+least setup, 0.32 ns at the slow corner before the 5% derate that sign-off
 applies.
 
 The model writer keeps only the latest clock-to-output of each output, one
 figure for a rising and one for a falling output, so the chip's hold check at
 an output sees the earlier of those two where the earliest path applies. That
-is up to 98 ps late at one port (40 ps on the AXI outputs at the fast
-corner; the earliest rows, which the check lists and does not judge), and
-the chip must allow for it in hold at the formatter and the memory
-controller. With it, the AXI outputs keep about 80 ps of hold at the fast
-corner. The setup and hold times at the inputs
-are scalars taken at an ideal input edge, so a slow input slew at the chip
-level is not seen in them.
+is up to 135 ps late at one port (``scan_out[1]``, slow corner). On the
+functional outputs it is up to 95 ps (``stat_*``), 81 ps (``vout_*``) and
+69 ps (AXI) at the slow corner, and 54, 50 and 39 ps at the fast one (the
+earliest rows, which the check lists and does not judge). The chip must
+allow for it in hold at the formatter and the memory controller. With it,
+the AXI outputs keep about 120 ps of hold at the fast corner. The setup and
+hold times at the inputs are scalars taken at an ideal input edge, so a
+slow input slew at the chip level is not seen in them.
 
 Resets
 ------
@@ -440,17 +444,17 @@ tied low.
      - Flops
    * - 0 to 5 (``scan_in[k]`` to ``scan_out[k]``)
      - ``pix_clk``
-     - 1,643 each
+     - 1,664 each
    * - 6
      - ``mem_clk``
-     - 1,337
+     - 1,350
    * - 7
      - ``mem_clk``
-     - 1,336
+     - 1,349
 
-The longest chain sets a shift of 1,643 cycles, 65.7 us at 25 MHz. A shift
-through all eight chains of the release run's routed netlist came back
-without a mismatch (``make scan-shift``, release-4).
+The longest chain sets a shift of 1,664 cycles, 66.6 us at 25 MHz. These
+are the chains of release-6's final netlist (12,683 flops), and a shift
+through all eight came back without a mismatch (``make scan-shift``).
 
 Frame store
 -----------
@@ -495,10 +499,11 @@ burst has arrived, so the controller may order reads and writes freely.
 Power
 -----
 
-The power of the three bench workloads, measured on the release run's routed
-netlist with its SPEF at the typical corner (1.20 V, 25 C), with activity
-over three frames of 512 x 64 active pixels each (``make workload-power`` in
-release-4, which writes these figures to ``build/scripts/power/power_table.json``):
+The power of the three bench workloads, measured on release-6's final
+netlist with its nominal SPEF at the typical corner (1.20 V, 25 C), with
+activity over three frames of 512 x 64 active pixels each (``make
+workload-power``, which writes these figures to
+``build/scripts/power/power_table.json``):
 
 .. list-table::
    :header-rows: 1
@@ -510,55 +515,59 @@ release-4, which writes these figures to ``build/scripts/power/power_table.json`
      - Clock tree (mW)
      - Leakage (mW)
    * - full load
-     - 89.09
-     - 85.97
+     - 88.50
+     - 85.38
      - 3.12
-     - 42.60
-     - 0.026
+     - 42.49
+     - 0.025
    * - partial load
-     - 34.12
-     - 33.12
+     - 34.48
+     - 33.48
      - 1.00
-     - 18.66
+     - 19.13
      - 0.025
    * - idle
-     - 11.08
-     - 11.08
+     - 10.80
+     - 10.79
      - 0.002
-     - 8.86
+     - 8.52
      - 0.025
 
 Standard cells include the clock tree; the clock-tree column is the power of
-the clock network alone. Standard-cell power in idle is 12.9% of full load
-(the specification allows 15%) and in partial load 38.5% (45% allowed). Each
+the clock network alone. Standard-cell power in idle is 12.6% of full load
+(the specification allows 15%) and in partial load 39.2% (45% allowed). Each
 line macro is enabled on 19.17% (slots 0 and 1) or 17.54% (slots 2 to 4) of
 the full-load cycles and on none in partial load, each even-line macro on
-20.79% in full and partial load, and no macro in idle. In idle, 8.86 of the
-11.08 mW is clock network; this run does not break it down by branch.
+20.79% in full and partial load, and no macro in idle. In idle, 8.52 of the
+10.80 mW is clock network; the run does not break it down by branch.
 
 Not signed off
 --------------
 
-The release run's sign-off (release-4) ends SIGNOFF FAIL: 25 checks pass,
-DRC with the kit's extra rules (0 markers), LVS, routing, IR, equivalence
-and gate-level simulation among them; ``rebuilt`` fails, since the
-committed Liberty models were still release-3's (the models in ``views/``
-are now release-4's), and four checks stay open, each in
-``signoff/pending`` with its figure:
+Release-6's first sign-off ends SIGNOFF FAIL: 26 checks pass, DRC with the
+kit's extra rules (0 markers), LVS, routing, antenna, IR, equivalence,
+gate-level simulation and ``rebuilt`` (the committed views equal the
+rebuilt ones) among them. ``crossings`` failed on the configuration, whose
+entry for the outcome FIFO still named one-bit storage, and passes alone
+with the entry mended. Three checks stay open, each in ``signoff/pending``
+with its figure:
 
-- ``slack``: setup -1.18 ns in the functional mode at the slow corner on
-  2 endpoints, the address inputs ``A_ADDR[6]`` and ``A_ADDR[4]`` of the
-  line macro ``g_slot[2].u_low``; every other endpoint, the ports and
-  ``mem_clk`` meet setup, and hold is met at every corner in both modes;
-- ``electrical``: 28 pins over the slew limit and 15 over the capacitance
-  limit at the slow corner (the same two macro inputs, register outputs
-  and buffers just over 300 fF);
-- ``clocks``: 17 register clock pins over 150 ps of slew at the typical
-  corner (250 ps); the port skew is met (0.33 ns on ``pix_clk``);
-- ``antenna``: 2 nets over the ratio (235.5 and 214.5 against 200).
+- ``slack``: setup -0.003 ns in the functional mode at the slow corner on
+  1 of 26,711 endpoints, ``tap_words[271]_reg`` of the line buffer, which
+  its gate ``_14347_`` drives unbuffered from a pin-channel row 329 um
+  away; every other endpoint, the ports and ``mem_clk`` meet setup, and
+  hold is met at every corner in both modes (+0.021 ns at the fast
+  corner);
+- ``electrical``: 6 pins over the slew limit and 4 over the capacitance
+  limit at the slow corner and none at the others, among them that
+  register input and its gate, a buffer at 303 fF against 300 fF and a line
+  macro output at 66.6 fF against 64 fF;
+- ``clocks``: 4 register clock pins over 150 ps of slew at the typical
+  corner (242 ps); the port skew is met (0.16 ns at most).
 
-The project's own checks all pass, ``pix_clk`` insertion (2.36 to 2.87 ns)
-and skew (0.51 ns) included. The port budgets count from the mean register
-arrival, and the integration check above meets them through the models; a
-chip that balances the formatter's clock against this block must allow for
-the spread in the Clocks section.
+Of the project's own checks, ``make clock-insertion`` misses both
+``pix_clk`` caps (see Clocks) and the others pass, each seen to fail on its
+bad input. The port budgets count from the mean register arrival, and the
+integration check above meets them through the models; a chip that
+balances the formatter's clock against this block must allow for the
+spread in the Clocks section.

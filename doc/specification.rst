@@ -778,12 +778,12 @@ Scan
 
 Full scan with eight chains (``scan_in[7:0]``, ``scan_out[7:0]``), split by
 domain and balanced by flop count within a domain: chains 0 to 5 on
-``pix_clk`` and chains 6 and 7 on ``mem_clk``. In run place-3 the pix chains
-hold 1,643 flops each and the mem chains 1,337 and 1,336, so the longest
-chain sets a shift of 1,643 cycles. The chains are stitched after global
-placement, each along a vertical stripe of its domain's flops. No chain
-crosses a domain or ends on a synchronizer's first stage: a first stage is
-stitched right ahead of the flop that it feeds. Each reset synchronizer
+``pix_clk`` and chains 6 and 7 on ``mem_clk``. The longest chain sets the
+shift length (the release's chain lengths are in the integration notes,
+Scan). The chains are stitched after global placement, each along a
+vertical stripe of its domain's flops. No chain crosses a domain or ends on
+a synchronizer's first stage: a first stage is stitched right ahead of the
+flop that it feeds. Each reset synchronizer
 passes its port straight through when ``test_mode`` is high, so shift never
 drives a domain reset from chain data, and the tester holds both resets
 inactive during shift. The scan ports are declared in the RTL with
@@ -893,7 +893,9 @@ the wide selects of the overdrive table (23,182 cells), which it built as NAND
 trees. The estimates agree with the counts within 7% in total. Both lie well
 above the planned 32,000 cells, mainly because of flop storage that the plan
 did not count: the read and write FIFOs (32 entries of 65 and 66 bits), the
-prefetch FIFO (24 pairs) and the shadow table (648 flops).
+prefetch FIFO (24 pairs) and the shadow table (648 flops). The RTL
+frozen now comes to 48,548 cells in release-6's synthesis, 45,641 without
+buffers and ties.
 
 ``TAPS`` is set to the value whose cell count and macro count come nearest
 32,000 cells and twelve macros together. Together means the sum of the two
@@ -947,10 +949,16 @@ The synthesized counts (synth-1) decide between the two nearest values:
 RTL freeze
 ----------
 
-The RTL is frozen at the sources of commit 78a3053, which every run from
-place-1 on has used. The outline follows from its measured area (see Area
-and utilization). A change to the RTL from here on needs a reason from a
-report, a review or a failing test, named in its commit.
+The RTL was frozen at the sources of commit 78a3053, which every run from
+place-1 to release-5 used, and the outline follows from its measured area
+(see Area and utilization). Simulation at the ports then showed three
+faults in the reference path (run function-4), and two commits mended
+them, each with its reason in its commit message: 5fd716f (priming behind
+the write responses, restart of a stopped previous path, events behind the
+encoder's words) and 69ed638 (line headers in a two-entry queue). The RTL
+is now frozen at the sources of 69ed638, which release-6 used. Any later
+change to the RTL needs a reason from a report, a review or a failing
+test, named in its commit.
 
 Floorplan
 ---------
@@ -1157,9 +1165,10 @@ side, a 3:2 die of 2,544 x 1,696 um (4,314,624 um2) gives a core of 2,513.3 x
 fixed at RTL freeze. Runs place-3 to route-1 were made on the earlier outline
 of 2,505 x 1,670 um, where the same netlist starts at 53.8%. In place-3 repair
 and port buffers took the utilization to 56%, and in cts-1 the tree and hold
-buffers to 63%. On the frozen outline, in the release run (release-4), repair,
-the clock trees with their padding, the hold buffers and 862 antenna diodes
-took the design area to 2,521,374 um2, 60% of the core.
+buffers to 63%. On the frozen outline, repair, the clock trees with their
+padding, the hold buffers and the antenna diodes took the design area to
+2,519,673 um2 in release-6 (cells 1,624,813 um2, macros 894,860 um2), 60.3%
+of the core.
 
 Macro duty
 ~~~~~~~~~~
@@ -1191,12 +1200,12 @@ frame, a write on even lines and a read on odd ones. The figures are for
      - 20.9%
      - 20.8%
 
-The workload power script measures the duty on the routed netlist (the
-release run release-4, ``full_load``, three measured frames): 19.17% for the line macros of
-slots 0 and 1 and 17.54% for the others, 20.79% for each even-line bank, and
-no enabled cycle in ``idle``. The frame-average read share is a little under
-the table's 16.6% because the window is clamped at the top and bottom of the
-frame (248 window reads a frame, not 256).
+The workload power script measures the duty on the final netlist
+(release-6, ``full_load``, three measured frames): 19.17% for the line
+macros of slots 0 and 1 and 17.54% for the others, 20.79% for each
+even-line bank, and no enabled cycle in ``idle``. The frame-average read
+share is a little under the table's 16.6% because the window is clamped at
+the top and bottom of the frame (248 window reads a frame, not 256).
 
 Frame-store traffic
 ~~~~~~~~~~~~~~~~~~~
@@ -1254,11 +1263,12 @@ estimate is about 4 mV for each net (0.3% of 1.2 V). This is an estimate from a 
 sheet; the densest region draws about twice the average.
 
 The limit is 1.6% (19.2 mV) at full-load power, which is 2% at 1.25 times
-that power. The sign-off run of the release (release-4), fed at the five
-points of each rail at the bench's full-load activity, gave 12.7 mV on VDD
-(1.06%) and 12.9 mV on VSS (1.07%), 67% of the limit; the estimate above is low,
-mainly because the full-load power came out at 89 mW rather than 57 mW,
-42.6 mW of it in the clock network (``make workload-power``, release-4). The macros draw about 1 mA (line) and 1.7 mA (even-line) each
+that power. Release-6's sign-off, fed at the five points of each rail at
+the bench's full-load activity, came to 66% of that limit (the figures are
+in the integration notes, Supplies and static drop). The estimate above is
+low, mainly because the full-load power came out at 88.5 mW rather than
+57 mW, 42.5 mW of it in the clock network (``make workload-power``,
+release-6). The macros draw about 1 mA (line) and 1.7 mA (even-line) each
 through their Metal5 straps, which adds well under 0.1 mV. The sign-off drop
 check on the routed layout, at the power of the bench workload, decides.
 
@@ -1342,7 +1352,7 @@ placement parasitics on place-5e the tree gives 2.79 to 3.06 ns at the slow
 corner (run cts-2), set by the fetch branch's region at the north of the
 array.
 
-As built in the release run (release-2, extracted, slow corner), the latest
+As built in release-2 (extracted, slow corner), the latest
 and the earliest ``pix_clk`` sink against the budget, part by part (arrival
 at the first cell of the next part):
 
@@ -1396,9 +1406,20 @@ release-2's. The latest sinks were then the ``vout_data`` registers behind
 the clones of ``u_gate_video``, whose feed chains are padded with
 placement parasitics and routed longer. Since release-4 the ECO stage takes
 delay cells out of those chains on the routed, extracted database (3 cells
-there), which gives 2.36 to 2.87 ns and a skew of 0.51 ns, within both
-caps (``make clock-insertion``, slow corner; 1.07 to 1.42 ns and 0.34 ns
-at the fast corner).
+there), which gave 2.36 to 2.87 ns and a skew of 0.51 ns in release-4,
+within both caps, on the nominal extraction that the script then read.
+
+Release-6 is the first release measured at maximum RC. It gives 2.401 to
+3.026 ns and a skew of 0.625 ns at the slow corner, so it misses both caps
+(1.000 to 1.252 ns and 0.252 ns at the fast corner on minimum RC). Its three
+latest sinks (``u_input.u_config_registers.shadow_table[441]_reg`` at
+3.026 ns, two line-buffer registers at 3.016 and 3.015 ns) sit behind two
+of the clock leaf buffers that the ECO stage's third session adds for
+late-slewing register groups, one 460 um from its register and one
+legalized 350 um from its two registers. Before that session the flow's
+extraction gave 2.402 to 2.983 ns. Run eco-11 took such buffers out and met both caps
+by the flow's extraction (2.418 to 2.977 ns, skew 0.559 ns), but lost
+0.24 ns of setup and was reverted.
 
 Current-path stages
 ~~~~~~~~~~~~~~~~~~~

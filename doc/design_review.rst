@@ -307,9 +307,7 @@ estimates from the kit's LEF and Liberty files, not runs.
        the flow with ``scan_en`` free.
      - ``make scan-shift`` (0 mismatches, route-3 and release-2 to
        release-6); sign-off crossings (pass, route-3 and release-2 to
-       release-5; in release-6 it failed on the configuration's entry for
-       the outcome FIFO, now two bits wide, and passes alone with the
-       entry mended).
+       release-6).
    * - DR-29
      - The SRAM pins sit on 64 phases of the 0.48 um Metal2 pitch, so few are
        on a track, and a crowded channel may leave a pin without access.

@@ -12,7 +12,7 @@ and the design itself in the specification.
 The block is not signed off: the items that miss stand in the last section.
 Unless a paragraph names another run, the figures below come from
 release-6, the layout of the RTL as frozen at 69ed638 on the outline of
-2,544 x 1,696 um, its views and its first sign-off (run release-6).
+2,544 x 1,696 um, its views and its sign-off (run release-6).
 
 Views
 -----
@@ -134,7 +134,7 @@ The sign-off drop analysis feeds each rail at exactly those five points at
 the full-load power of the bench. ``make signoff`` then groups its voltage
 maps by the nearest feed point (``scripts/ir_by_feed.py``, which writes
 ``build/signoff/ir_by_feed.txt`` and judges nothing), to give the worst drop
-in the area that each point serves (release-4):
+in the area that each point serves (release-6):
 
 .. list-table::
    :header-rows: 1
@@ -146,29 +146,29 @@ in the area that each point serves (release-4):
      - VSS drop (mV)
    * - south-west
      - 72.06, 19.90
-     - 8.14
+     - 7.74
      - 34.26, 19.90
-     - 7.82
+     - 7.73
    * - south-east
      - 2491.26, 19.90
-     - 12.47
+     - 12.09
      - 2453.46, 19.90
-     - 12.73
+     - 12.38
    * - north-west
      - 72.06, 1673.54
-     - 8.02
+     - 8.33
      - 34.26, 1673.95
-     - 8.03
+     - 8.14
    * - north-east
      - 2491.26, 1673.54
-     - 11.96
+     - 11.81
      - 2453.46, 1673.95
-     - 12.50
+     - 12.27
    * - centre
      - 1281.66, 848.00
-     - 12.73
+     - 12.37
      - 1243.86, 848.00
-     - 12.90
+     - 12.66
 
 The sign-off's ``ir`` check gives the worst drop as 12.4 mV on VDD (1.03%
 of 1.2 V) and 12.7 mV on VSS (1.06%) at the bench's full-load activity
@@ -177,8 +177,8 @@ full-load power, which is 1.6% (19.2 mV) at full-load power since static
 drop scales with the current. The block therefore takes 66% of the drop
 budget, and the chip's grid from its pads to the five TopMetal2 taps may
 drop at most 6.5 mV at full-load power (8.1 mV at 1.25 times) on each rail
-for the sum to hold. The feed points nearest the east half, where the
-overdrive table and its clock gates sit, see the most drop.
+for the sum to hold. The centre and the two east feed points see the most
+drop, the east ones nearest the overdrive table and its clock gates.
 
 Clocks
 ------
@@ -544,13 +544,11 @@ the full-load cycles and on none in partial load, each even-line macro on
 Not signed off
 --------------
 
-Release-6's first sign-off ends SIGNOFF FAIL: 26 checks pass, DRC with the
-kit's extra rules (0 markers), LVS, routing, antenna, IR, equivalence,
+Release-6's sign-off ends SIGNOFF OPEN: 27 checks pass, DRC with the kit's
+extra rules (0 markers), LVS, routing, antenna, IR, crossings, equivalence,
 gate-level simulation and ``rebuilt`` (the committed views equal the
-rebuilt ones) among them. ``crossings`` failed on the configuration, whose
-entry for the outcome FIFO still named one-bit storage, and passes alone
-with the entry mended. Three checks stay open, each in ``signoff/pending``
-with its figure:
+rebuilt ones) among them. Three checks stay open, each in
+``signoff/pending`` with its figure:
 
 - ``slack``: setup -0.003 ns in the functional mode at the slow corner on
   1 of 26,711 endpoints, ``tap_words[271]_reg`` of the line buffer, which

@@ -231,3 +231,30 @@ but lost 0.24 ns of setup. It was reverted.
 Second sign-off
 ---------------
 
+``make signoff-run SIGNOFF_FLAGS=--record`` at cde15ac, with the crossing
+entry mended and the pending rows of release-6, took 43 minutes (DRC again
+the longest). A first start at bdf1612 stopped at once with SIGNOFF ERROR,
+because the sign-off command takes a ``tcon_od`` key in ``signoff/pending``
+only for one of its own checks. The project's insertion row now has a key of
+its own (``project:clock-insertion``).
+
+.. code-block:: text
+
+   PASS  crossings    5 of 5 items passed
+   OPEN  electrical   15 of 19 items passed
+   OPEN  slack        35 of 36 items passed
+   OPEN  clocks       14 of 16 items passed
+   SIGNOFF OPEN tcon_od (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen, levels, faults, record
+
+The open items' figures equal the first run's, and so do the 18 figures
+that ``record`` wrote to ``runs/signoff.csv``. The drop by feed point
+(``scripts/ir_by_feed.py``), in mV:
+
+.. code-block:: text
+
+   feed point            VDD at (um)  drop (mV)          VSS at (um)  drop (mV)
+   south-west       72.06,    19.90       7.74     34.26,    19.90       7.73
+   south-east     2491.26,    19.90      12.09   2453.46,    19.90      12.38
+   north-west       72.06,  1673.54       8.33     34.26,  1673.95       8.14
+   north-east     2491.26,  1673.54      11.81   2453.46,  1673.95      12.27
+   centre         1281.66,   848.00      12.37   1243.86,   848.00      12.66

@@ -72,7 +72,7 @@ lost 0.24 ns of setup, so it was reverted and had no sign-off run
 | control outputs known after reset (four-state) | none unknown | 0 of 16 | release-6 (`make fourstate`) |
 | views against the routed block | within 10 ps | within 2 ps at both corners; every pin on its edge and layer | release-6 (`make integration-check`) |
 | flow and sign-off run time | about five hours | 2 h 17 min: the flow 81 min (routing 19, the ECO stage 52 in three sessions, 12 threads), the sign-off 56 min at 8 jobs beside the project's checks | release-6 |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass; crossings failed on the configuration (mended, passes alone); slack, electrical and clocks open, each in `signoff/pending` | release-6 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; slack, electrical and clocks open, each in `signoff/pending` (the first run failed crossings on the configuration, since mended) | release-6 (second sign-off at cde15ac) |
 
 ## Using it
 
@@ -154,11 +154,12 @@ outside the build and CI. They ran at commits ccd8731 and 7781578. The
 committed views are release-6's, which its sign-off's `rebuilt` check held
 equal to the ones it rebuilt.
 
-Release-6's sign-off ends SIGNOFF FAIL: 26 checks pass, among them DRC with
+Release-6's sign-off ends SIGNOFF OPEN: 27 checks pass, among them DRC with
 the kit's extra rules (0 markers), LVS, routing, IR, power, antenna,
-equivalence, gate-level simulation and the bench. Crossings failed on the
-configuration (its outcome FIFO entry still named one-bit storage) and
-passes with the entry mended. Slack, clocks and electrical stay open. Of the
+crossings, equivalence, gate-level simulation and the bench, and slack,
+clocks and electrical stay open. Its first run had failed crossings on the
+configuration (the outcome FIFO entry still named one-bit storage), which
+b6b31c5 mended before the second. Of the
 project's checks, the clock insertion check misses both caps at maximum RC,
 and every other check meets its bar. It is not signed off.
 

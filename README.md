@@ -201,6 +201,11 @@ What is open, each in `signoff/pending` with its figure and attempts:
   frames of about twelve cycles each (height 2, width 8) after a stall past
   the budget could reopen that buffer before the overflow is reported. No
   run covers this.
+- The flow's RC corners scale the nominal extraction's resistance and
+  capacitance by 1.11 and 0.89, while release-6's sign-off notes that its
+  maximum and minimum RC for this kit's rules are the capacitance times 1.12
+  and 0.88. The flow's corner figures, the insertion check's among them, can
+  therefore differ a little from sign-off's. No run has measured by how much.
 - `axi_rlast` is not used: the read master counts beats.
 - The models' earliest clock-to-output is up to 135 ps later than the
   block's (`scan_out[1]` at the slow corner, release-6's integration check).

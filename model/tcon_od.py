@@ -88,6 +88,8 @@ class AxiSettings:
     read_errors_after: list = field(default_factory=list)
     # (pix cycle, mem cycles): BVALID held low from that cycle while the responses due queue up
     response_holds: list = field(default_factory=list)
+    # (pix cycle, min, max): the write latency range from that cycle on
+    write_latency_changes: list = field(default_factory=list)
     # (base, bytes) of every frame buffer, filled in from the model's run
     regions: list = field(default_factory=list)
 
@@ -104,6 +106,7 @@ class AxiSettings:
         text += [f"read_error {number}" for number in self.read_errors]
         text += [f"read_error_after {cycle} {latency}" for cycle, latency in self.read_errors_after]
         text += [f"response_hold {cycle} {length}" for cycle, length in self.response_holds]
+        text += [f"write_latency_from {cycle} {low} {high}" for cycle, low, high in self.write_latency_changes]
         text += [f"write_error {number}" for number in self.write_errors]
         text += [f"region {base} {size}" for base, size in self.regions]
         return text + ["end"]
@@ -235,7 +238,8 @@ class Model:
         self.dont_care = {0}
         self.scan(stimulus)
 
-        self.write_settle = SETTLE_CYCLES + mem_to_pix(axi.write_latency[1])
+        longest_write = max([axi.write_latency[1]] + [high for _, _, high in axi.write_latency_changes])
+        self.write_settle = SETTLE_CYCLES + mem_to_pix(longest_write)
         self.read_settle = SETTLE_CYCLES + mem_to_pix(axi.read_latency[1])
         self.buffer_bases = set()
         self.tallest_reference = 0

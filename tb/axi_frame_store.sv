@@ -64,6 +64,11 @@ module axi_frame_store (
   int response_hold_length[MAX_STALLS];
   bit response_hold_started[MAX_STALLS];
   int response_hold_count = 0;
+  int latency_change_cycle[MAX_STALLS];
+  int latency_change_min[MAX_STALLS];
+  int latency_change_max[MAX_STALLS];
+  bit latency_change_started[MAX_STALLS];
+  int latency_change_count = 0;
   bit read_error_burst[int];
   bit write_error_burst[int];
 
@@ -155,6 +160,7 @@ module axi_frame_store (
     int count;
     int first;
     int second;
+    int third;
     longint base;
     longint bytes;
     bit ended;
@@ -218,6 +224,17 @@ module axi_frame_store (
                 report("more response holds than the memory holds");
               end
             end
+            "write_latency_from": begin
+              count = $fscanf(fd, "%d %d %d", first, second, third) - 2;
+              if (latency_change_count < MAX_STALLS) begin
+                latency_change_cycle[latency_change_count] = first;
+                latency_change_min[latency_change_count] = second;
+                latency_change_max[latency_change_count] = third;
+                latency_change_count++;
+              end else begin
+                report("more write latency changes than the memory holds");
+              end
+            end
             "read_error": begin
               count = $fscanf(fd, "%d", first);
               read_error_burst[first] = 1'b1;
@@ -259,6 +276,11 @@ module axi_frame_store (
         write_latency_min < 1 || write_latency_max < write_latency_min ||
         ready_stall_pct < 0 || ready_stall_pct > 99) begin
       report("latency or stall settings out of range");
+    end
+    for (int i = 0; i < latency_change_count; i++) begin
+      if (latency_change_min[i] < 1 || latency_change_max[i] < latency_change_min[i]) begin
+        report("write latency change out of range");
+      end
     end
     random_state = {32'(seed), ~32'(seed)};
     read_error_after.sort();
@@ -458,6 +480,15 @@ module axi_frame_store (
             read_stall_end = mem_cycle + read_stall_length[i];
           end
           $display("frame store: read stall of %0d cycles from %0.3f ns", read_stall_length[i], $realtime);
+        end
+      end
+      // A new write latency range for the bursts whose last beat comes from a pix cycle on
+      for (int i = 0; i < latency_change_count; i++) begin
+        if (!latency_change_started[i] && pix_cycle >= latency_change_cycle[i]) begin
+          latency_change_started[i] = 1'b1;
+          write_latency_min = latency_change_min[i];
+          write_latency_max = latency_change_max[i];
+          $display("frame store: write latency %0d..%0d from %0.3f ns", write_latency_min, write_latency_max, $realtime);
         end
       end
       // A response hold keeps BVALID low while the responses due queue up behind it

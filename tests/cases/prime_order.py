@@ -1,10 +1,11 @@
 # Priming order: reads of reference lines whose writes are still unanswered, at a height of 2
 # with late write responses, at widths of 32 and 256, then at a height of 12 behind a write stall
-# over the frame's end
+# over the frame's end, then with both buffers opened again before their outcomes arrive
 
 from config import size_packet
+from frame_store import bursts_per_line
 from stimulus import (FrameEvents, FrameTiming, Scenario, interpolating_coefficients, mem_cycles, moving_pattern,
-                      overdrive_table, send_frame, setup_packets, start_run)
+                      overdrive_table, send_frame, send_lines, setup_packets, start_run)
 from tcon_od import AxiSettings
 
 # 38 idle cycles between lines
@@ -36,6 +37,18 @@ STALL_LINE = 7
 STALL_NS = 2200
 TALL_FRAMES = 5
 
+# Frames of two lines of 8 pairs, 2 idle cycles between the lines and 2 or 3 to the next frame
+# start, four back to back. Each write is answered 75 to 80 mem_clk cycles after its last beat, so
+# the third and fourth frames open buffers 0 and 1 again while the outcomes of the first two are
+# still due. Those two outcomes are dropped; the fourth frame's record becomes written with its own
+# outcome only, and priming reads its line only after its answer. After 1,300 idle cycles a frame
+# is overdriven from the fourth frame's reference. The same again with an error response on the
+# fourth frame's burst: the frame after the blanking passes through.
+REOPEN_SIZE = (16, 2)
+REOPEN_GAPS = ((2, 2), (2, 3), (2, 2), (2, 1300))
+REOPEN_LATENCY = (75, 80)
+REOPEN_END_GAP = 3
+
 
 def build(taps):
     low = FrameTiming(LOW_SIZE, PERIOD, LOW_BLANK_LINES)
@@ -51,8 +64,33 @@ def build(taps):
             events = FrameEvents(blank_packets=[size_packet(*following)]) if index == count - 1 else None
             send_frame(stimulus, timing, moving_pattern(timing.size, frame), events)
             frame += 1
-    starts = [send_frame(stimulus, tall, moving_pattern(TALL_SIZE, frame + index)) for index in range(TALL_FRAMES)]
-
+    starts = []
+    for index in range(TALL_FRAMES):
+        events = FrameEvents(blank_packets=[size_packet(*REOPEN_SIZE)]) if index == TALL_FRAMES - 1 else None
+        starts.append(send_frame(stimulus, tall, moving_pattern(TALL_SIZE, frame), events))
+        frame += 1
     stall = (starts[STALL_FRAME][STALL_LINE], mem_cycles(STALL_NS))
-    axi = AxiSettings(seed=110, read_latency=(1, 8), write_latency=(20, 80), write_stalls=[stall])
+
+    # Write bursts so far, numbered from 0 as the frame store counts them
+    bursts = (LOW_FRAMES * (LOW_SIZE[1] // 2) * bursts_per_line(LOW_SIZE[0])
+              + WIDE_FRAMES * (WIDE_SIZE[1] // 2) * bursts_per_line(WIDE_SIZE[0])
+              + TALL_FRAMES * (TALL_SIZE[1] // 2) * bursts_per_line(TALL_SIZE[0]))
+    reopen_bursts = (REOPEN_SIZE[1] // 2) * bursts_per_line(REOPEN_SIZE[0])
+
+    latency_change = (stimulus.cycle, *REOPEN_LATENCY)
+    errors = []
+    for group in range(2):
+        for gaps in REOPEN_GAPS:
+            send_lines(stimulus, moving_pattern(REOPEN_SIZE, frame), gaps)
+            frame += 1
+            bursts += reopen_bursts
+        if group == 1:
+            errors.append(bursts - reopen_bursts)
+        send_lines(stimulus, moving_pattern(REOPEN_SIZE, frame), (2, REOPEN_END_GAP))
+        frame += 1
+        bursts += reopen_bursts
+    stimulus.idle(200)
+
+    axi = AxiSettings(seed=110, read_latency=(1, 8), write_latency=(20, 80), write_stalls=[stall],
+                      write_errors=errors, write_latency_changes=[latency_change])
     return Scenario(stimulus, axi)

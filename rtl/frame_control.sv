@@ -80,7 +80,7 @@ module frame_control #(
   logic [10:3]   record_width [2];
   logic [10:1]   record_height [2];
   logic [1:0]    awaiting;
-  logic          discard;
+  logic [5:0]    dropping;
   logic [9:0]    answered;
 
   logic          current_buffer;
@@ -133,6 +133,8 @@ module frame_control #(
   logic          read_failed;
   logic          outcome_target;
   logic          outcome_take;
+  logic          reopen;
+  logic          dropped;
   logic [10:3]   next_read_words;
 
   // Record views
@@ -216,7 +218,7 @@ module frame_control #(
   // A line of a record whose outcome is still due is read only after its write has been answered:
   // AXI orders nothing between the read and the write channel
   assign line_answered = (read_state == RECORD_WRITTEN)
-                       | (awaiting[read_buffer] & (outcome_target == read_buffer) & !discard
+                       | (awaiting[read_buffer] & (outcome_target == read_buffer) & (dropping == '0)
                           & (fetch_line < answered));
   assign fetch_valid = reference_active & (hold == 2'd0) & line_answered
                      & (fetch_line < read_lines)
@@ -321,12 +323,17 @@ module frame_control #(
   assign overrun_failed = write_overrun;
   assign read_failed = read_error_live & read_valid;
 
-  // Outcomes arrive in the order the frames were opened. The older awaiting record is the one
-  // the next frame would open. An outcome for a record that is still open cannot be its own, so
-  // it is left unpaired.
+  // Outcomes arrive in the order the frames were opened. A frame whose buffer has been opened
+  // again has lost its record, and its outcome is dropped: `dropping` counts those still due, and
+  // they are the oldest ones. Every later outcome goes to the older awaiting record, the one the
+  // next frame would open. An outcome for a record that is still open cannot be its own, so it is
+  // left unpaired.
   assign outcome_target = awaiting[write_buffer] ? write_buffer : !write_buffer;
-  assign outcome_take = write_outcome_valid & !discard & (|awaiting)
+  assign outcome_take = write_outcome_valid & (dropping == '0) & (|awaiting)
                       & (record_state[outcome_target] != RECORD_OPEN);
+  // A buffer opened while its record awaits an outcome that is not taken in the same cycle
+  assign reopen = open_write & awaiting[write_buffer] & !(outcome_take & (outcome_target == write_buffer));
+  assign dropped = write_outcome_valid & (dropping != '0);
 
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
     if (!pix_reset_n) begin
@@ -337,7 +344,7 @@ module frame_control #(
         record_height[b] <= '0;
       end
       awaiting <= 2'b00;
-      discard <= 1'b0;
+      dropping <= '0;
       answered <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
@@ -373,20 +380,21 @@ module frame_control #(
       end
 
       // Reference lines answered of the oldest awaiting record, counted until its outcome arrives;
-      // the lines of an outcome that will be dropped are not counted
+      // the line answers that come ahead of an outcome to be dropped are not counted
       if (!write_link_up | write_outcome_valid) begin
         answered <= '0;
-      end else if (write_line_answered & !discard & (|awaiting)) begin
+      end else if (write_line_answered & (dropping == '0) & (|awaiting)) begin
         answered <= answered + 10'd1;
       end
 
-      // A buffer reopened before its old outcome arrived: that outcome is the next one and is dropped
+      // Outcomes to be dropped: one more at each reopened buffer, one less at each dropped outcome.
+      // Each frame still due holds a frame end mark in the packer (at most 3), the write FIFO (32),
+      // the write master (1) or the outcome FIFO (4), so fewer than 63 are ever due.
       if (!write_link_up) begin
-        discard <= 1'b0;
-      end else if (open_write & awaiting[write_buffer] & !(outcome_take & (outcome_target == write_buffer))) begin
-        discard <= 1'b1;
-      end else if (write_outcome_valid) begin
-        discard <= 1'b0;
+        dropping <= '0;
+      end else begin
+        dropping <= dropping + 6'(reopen) - 6'(dropped);
+        assert (!(reopen && !dropped && (dropping == 6'h3f)));
       end
     end
   end

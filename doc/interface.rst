@@ -347,6 +347,11 @@ Where requests meet
        line's response; the next frame is overdriven only if they all
        arrived good at least about 70 ns before its ``vin_frame_start``, and
        at small heights early enough to prime
+   * - buffer opened again before the outcome of the frame that last used it
+       has arrived
+     - that outcome, and the answers of that frame's lines, are dropped; the
+       frame that opened the buffer is judged by its own responses, and its
+       lines are read only after their own answers
    * - ``vin_frame_start`` while the write link is down
      - the frame is not written and the next frame passes through
    * - active line cut short

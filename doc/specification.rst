@@ -541,9 +541,12 @@ the last active line), written or failed.
   before the next ``vin_frame_start``. It becomes written when the mem side
   reports that all its responses arrived without error. Outcomes arrive in the
   order the frames were written, and each goes to the older record still
-  waiting for one. Ahead of each outcome come the answers of the frame's lines
-  (see the write path), and the controller counts the answered lines of the
-  oldest record still waiting.
+  waiting for one. A frame whose buffer is opened again before its outcome
+  arrives has lost its record: its outcome is dropped, as are the answers of
+  its lines, however many such frames are still due, and the frame that
+  opened the buffer is judged by its own responses. Ahead of each outcome
+  come the answers of the frame's lines (see the write path), and the
+  controller counts the answered lines of the oldest record still waiting.
 - The previous path's frame boundary is the end of the last active line of
   the current frame. There the buffer just written becomes the read buffer,
   and priming starts when the shadow mode (the part that will be active) has

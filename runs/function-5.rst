@@ -36,9 +36,9 @@ after it passes through.
 
 A new frame-store setting, ``write_latency_from``, answers each write of this
 part 75 to 80 ``mem_clk`` cycles after its last beat. The model's settling
-time takes the longest write latency of the run. In the second group the
-frame controller opens a buffer again three times in a row while outcomes
-are due.
+time takes the longest write latency of the run. By the frame timing, the
+second group opens a buffer again up to three times in a row while outcomes
+are due; this is derived from the stimulus, and no run traced the count.
 
 .. code-block:: text
 
@@ -86,5 +86,5 @@ Open
   frame controller: at most 3 frame end marks in the packer, 32 entries in
   the write FIFO, 1 in the write master and 4 in the outcome FIFO. The
   assertion against wrapping fired in no run, and no run drives the count
-  near that bound (it reached 3).
+  near that bound.
 - The bench builds the RTL at its default ``TAPS`` of 4 only.

@@ -3,11 +3,10 @@
 # rounds and the earlier repairs leave, all with the routed wires' delays:
 #
 # - register clock pins whose slew at the slow corner exceeds
-#   clock_slew_ns get a clock buffer at the middle of their group. On
-#   release-4 the worst of them were leaf nets of the configuration
-#   registers' shadow table, each a sg13g2_buf_16 beside its gate driving
-#   six registers 330 um away and spread over 450 um (0.325 ns at the slow
-#   corner, 250 ps at the typical one against 150 ps);
+#   clock_slew_ns: the register moves beside its leaf clock driver where its
+#   data paths have the slack for it, else its group gets a clock buffer at
+#   its middle; neither may take a sink's clock arrival out of the window
+#   that the clock's insertion and skew caps leave (procedures below);
 # - the drivers of the remaining slew and capacitance misses are sized up
 #   within their family, or, where the family has no larger cell (nand3,
 #   a22oi, the delay cells), buffered at their output; macro pins that
@@ -28,6 +27,12 @@ source flow/eco_common.tcl
 set clock_slew_ns 0.19
 set clock_leaf_cell sg13g2_buf_8
 set clock_group_um 150
+set clock_leaf_cost_ns 0.2
+set clock_leaf_move_um 40
+# pix_clk insertion and skew caps at the slow corner, and the margin kept
+set clock_limits {3.0 0.6 0.03}
+set register_move_slack_ns 1.0
+set register_near_um 150
 set driver_buffer_cell sg13g2_buf_4
 set gate_buffer_cell sg13g2_buf_4
 
@@ -73,62 +78,254 @@ proc sta_pin {iterm} {
   return $pin
 }
 
-# Register clock pins over the slew bound at the slow corner, grouped by
-# net and then by position (a new group where the next pin, in x, lies more
-# than group_um away); each group gets its own buffer at its middle
-proc clock_leaf_buffers {bound cell group_um log} {
-  set block [ord::get_db_block]
-  set by_net {}
+# Register clock pins over the slew bound at the slow corner, as a list of
+# {iterm clock slew arrival}, arrival at the slow corner from arrivals
+proc late_slewing_clock_pins {bound} {
+  global arrival_of
+  set found {}
   foreach clock {pix_clk mem_clk} {
     foreach pin [all_registers -clock_pins -clock $clock] {
       set slew [get_property $pin slew_max]
       if {$slew > $bound} {
         set iterm [sta::sta_to_db_pin $pin]
-        dict lappend by_net [[$iterm getNet] getName] [list {*}[pin_xy $iterm] $iterm $slew]
+        if {![info exists arrival_of($clock,$iterm)]} {
+          utl::error FLW 66 "[get_full_name $pin] has no clock arrival"
+        }
+        lappend found [list $iterm $clock $slew $arrival_of($clock,$iterm)]
       }
     }
+  }
+  return $found
+}
+
+# The window that a sink's clock arrival may take without widening the
+# clock's insertion or skew: for pix_clk, the requirement's caps (insertion
+# at most 3.0 ns and skew at most 0.6 ns at the slow corner, measured by
+# make clock-insertion on the same extraction) less a margin; for mem_clk,
+# which has no cap of its own, the span its sinks have now
+proc arrival_window {clock by_clock insertion_ns skew_ns margin_ns} {
+  set times [dict get $by_clock $clock]
+  set earliest [lindex $times 0]
+  set latest [lindex $times end]
+  if {$clock eq "pix_clk"} {
+    return [list [expr {$latest - $skew_ns + $margin_ns}] [expr {$insertion_ns - $margin_ns}]]
+  }
+  return [list $earliest $latest]
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# Worst setup slack at the slow corner of the paths through a register's
+# data and scan inputs and its output
+proc register_slack {inst} {
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni {D SCD Q} || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set paths [find_timing_paths -through [sta_pin $iterm] -path_delay max -scenes slow -group_path_count 1]
+    if {[llength $paths]} {
+      set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  return $worst
+}
+
+# A register whose clock pin slews late, far from its leaf clock driver, is
+# moved beside that driver where its data paths have min_slack to spare and
+# the driver's own arrival keeps the sink inside the clock's window. On
+# release-6 every register clock pin over the bound sat 300 to 800 um of
+# route from its driver, most in the full pin-channel rows between macro
+# rows (slews of 0.22 to 0.36 ns), with 1.8 to 4.6 ns of setup slack. One at
+# a time: the register goes to its driver, is legalized with every other
+# cell locked, and goes back where it was unless it lands within near_um of
+# the driver. Returns the pins it moved; the rest get leaf buffers.
+proc clock_register_moves {pins by_clock limits min_slack near_um log} {
+  set moved {}
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  # The slowest first, so that they take the places nearest their drivers
+  foreach entry [lsort -real -decreasing -index 2 $pins] {
+    lassign $entry iterm clock slew arrival
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL" || [[$driver getInst] isBlock]} {
+      continue
+    }
+    set driver_inst [$driver getInst]
+    set driver_arrival [late_arrival [sta_pin $driver]]
+    lassign [arrival_window $clock $by_clock {*}$limits] earliest latest
+    if {$driver_arrival eq "" || $driver_arrival < $earliest} {
+      puts $log [format "%s not moved: its driver %s arrives at %s ns, before %.3f ns" $name \
+        [$driver_inst getName] [expr {$driver_arrival eq "" ? "none" : [format %.3f $driver_arrival]}] $earliest]
+      continue
+    }
+    set slack [register_slack $inst]
+    if {$slack ne "" && $slack < $min_slack} {
+      puts $log [format "%s not moved: setup slack %.3f ns" $name $slack]
+      continue
+    }
+    lassign [inst_center $driver_inst] dx dy
+    lassign [inst_center $inst] x y
+    set old [$inst getLocation]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [ord::microns_to_dbu $dx] [ord::microns_to_dbu $dy]
+    detailed_placement
+    lassign [inst_center $inst] nx ny
+    set distance [expr {abs($nx - $dx) + abs($ny - $dy)}]
+    if {$distance > $near_um} {
+      $inst setLocation {*}$old
+      $inst setPlacementStatus LOCKED
+      puts $log [format "%s not moved: legalized %.0f um from its driver %s" $name $distance [$driver_inst getName]]
+      continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend moved $iterm
+    puts $log [format "%s (clock slew %.3f ns, arrival %.3f ns, setup slack %s ns) moved from %.1f %.1f to %.1f %.1f, %.0f um from its driver %s (arrival %.3f ns)" \
+      $name $slew $arrival [expr {$slack eq "" ? "none" : [format %.3f $slack]}] $x $y $nx $ny $distance [$driver_inst getName] $driver_arrival]
+  }
+  check_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  return $moved
+}
+
+# The other late-slewing register clock pins, grouped by net and then by
+# position (a new group where the next pin lies more than group_um further
+# in x, then in y); a group whose latest sink would leave the clock's window
+# with a leaf buffer's delay (cost_ns) keeps its pins as they are, the others
+# get a buffer at their middle. On release-6 such a buffer added 0.15 to 0.2
+# ns to sinks near it, and a group spread 460 um in y had its latest sink
+# 460 um from its buffer.
+proc clock_leaf_buffers {pins by_clock limits cell group_um cost_ns log} {
+  set by_net {}
+  foreach entry $pins {
+    lassign $entry iterm clock slew arrival
+    dict lappend by_net [[$iterm getNet] getName] [list {*}[pin_xy $iterm] $iterm $slew $arrival $clock]
   }
   set added 0
   dict for {net_name sinks} $by_net {
     set groups {}
-    set group {}
-    set last ""
-    foreach sink [lsort -real -index 0 $sinks] {
-      set x [lindex $sink 0]
-      if {$last ne "" && $x - $last > $group_um} {
-        lappend groups $group
-        set group {}
-      }
-      lappend group $sink
-      set last $x
+    foreach column [split_by_gap $sinks 0 $group_um] {
+      lappend groups {*}[split_by_gap $column 1 $group_um]
     }
-    lappend groups $group
     foreach group $groups {
       set sx 0.0
       set sy 0.0
       set pins {}
       set worst 0
+      set latest 0
       foreach sink $group {
-        lassign $sink x y iterm slew
+        lassign $sink x y iterm slew arrival clock
         set sx [expr {$sx + $x}]
         set sy [expr {$sy + $y}]
         lappend pins [sta_pin $iterm]
         set worst [expr {max($worst, $slew)}]
+        set latest [expr {max($latest, $arrival)}]
       }
       set n [llength $group]
       set point [list [expr {$sx / $n}] [expr {$sy / $n}]]
+      lassign [arrival_window $clock $by_clock {*}$limits] earliest limit
+      if {$latest + $cost_ns > $limit} {
+        puts $log [format "no buffer on %s for %d sinks at %.1f %.1f: latest arrival %.3f ns, slew up to %.3f ns" \
+          $net_name $n {*}$point $latest $worst]
+        continue
+      }
       set index [incr ::clock_leaf_index]
       insert_buffer -buffer_cell $cell -load_pins $pins -location $point \
         -buffer_name clock_leaf_buf_$index -net_name clock_leaf_net_$index
       # insert_buffer appends a number to the names given
       set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
       $net setSigType CLOCK
+      dict set ::clock_leaf_points [[[$net getFirstOutput] getInst] getName] $point
       incr added
-      puts $log [format "%s on %s: %d sinks up to %.3f ns, at %.1f %.1f" \
-        [[[$net getFirstOutput] getInst] getName] $net_name $n $worst {*}$point]
+      puts $log [format "%s on %s: %d sinks up to %.3f ns, latest arrival %.3f ns, at %.1f %.1f" \
+        [[[$net getFirstOutput] getInst] getName] $net_name $n $worst $latest {*}$point]
     }
   }
   return $added
+}
+
+# Sinks sorted by one coordinate (index 0 for x, 1 for y), split where the
+# next lies more than gap_um further on
+proc split_by_gap {sinks index gap_um} {
+  set groups {}
+  set group {}
+  set last ""
+  foreach sink [lsort -real -index $index $sinks] {
+    set value [lindex $sink $index]
+    if {$last ne "" && $value - $last > $gap_um} {
+      lappend groups $group
+      set group {}
+    }
+    lappend group $sink
+    set last $value
+  }
+  lappend groups $group
+  return $groups
+}
+
+# Legalize the clock leaf buffers with every older cell locked, and take out
+# each one that lands more than move_um from its group's middle: its sinks
+# go back to the net they came from. On release-6 the two buffers that the
+# legalizer put 350 and 460 um from their registers left their slew as it
+# was (0.342 to 0.338 ns) or worse (0.221 to 0.259 ns) and added 0.15 to
+# 0.22 ns of insertion. The others stay locked until the reroute, so the
+# cells added after them cannot push them away.
+proc clock_leaf_placement {before move_um log} {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set removed 0
+  foreach {name point} $::clock_leaf_points {
+    set inst [$block findInst $name]
+    lassign [inst_center $inst] x y
+    set moved [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
+    if {$moved <= $move_um} {
+      continue
+    }
+    set source [[$inst findITerm A] getNet]
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $source
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    dict unset ::clock_leaf_points $name
+    incr removed
+    puts $log [format "%s taken out: legalized %.0f um from its group's middle" $name $moved]
+  }
+  dict for {name point} $::clock_leaf_points {
+    [$block findInst $name] setPlacementStatus LOCKED
+  }
+  return $removed
 }
 
 # Drivers of the slew and capacitance misses (not macros, not clock nets):
@@ -274,8 +471,25 @@ stamp "third round"
 remove_fillers
 set before [snapshot]
 global_route -start_incremental
-set count [clock_leaf_buffers $clock_slew_ns $clock_leaf_cell $clock_group_um $log]
-stamp "$count clock buffers beside late-slewing registers"
+set by_clock [arrivals]
+set pins [late_slewing_clock_pins $clock_slew_ns]
+set moved [clock_register_moves $pins $by_clock $clock_limits $register_move_slack_ns $register_near_um $log]
+stamp "[llength $moved] of [llength $pins] late-slewing registers moved beside their clock drivers"
+set rest {}
+foreach entry $pins {
+  if {[lindex $entry 0] ni $moved} {
+    lappend rest $entry
+  }
+}
+set ::clock_leaf_points {}
+set count [clock_leaf_buffers $rest $by_clock $clock_limits $clock_leaf_cell $clock_group_um $clock_leaf_cost_ns $log]
+stamp "$count clock buffers for the other late-slewing registers"
+set count [clock_leaf_placement $before $clock_leaf_move_um $log]
+stamp "$count clock buffers taken out, legalized too far from their registers"
+set held [concat [lmap iterm $moved {$iterm getInst}] [lmap {name point} $::clock_leaf_points {$block findInst $name}]]
+foreach inst $held {
+  $inst setPlacementStatus LOCKED
+}
 lassign [driver_fixes $build/eco_electrical_second.rpt $driver_buffer_cell $log] resized buffered
 stamp "electrical misses: $resized drivers sized up, $buffered buffered"
 set count [macro_pin_buffers $build/eco_electrical_macro.rpt 0.5]
@@ -283,6 +497,9 @@ stamp "$count buffers beside macro pins"
 repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_utilization 80
 reroute $before {} third
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 
 # Antenna rounds: diodes, then gate area where a diode did not help
 for {set round 1} {$round <= 4} {incr round} {

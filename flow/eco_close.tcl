@@ -11,6 +11,8 @@
 #   within their family, or, where the family has no larger cell (nand3,
 #   a22oi, the delay cells), buffered at their output; macro pins that
 #   still miss get a buffer beside them (flow/eco_common.tcl);
+# - drivers with slow edges on paths that miss setup, or nearly, are sized
+#   up, or buffered at their output where their family has no larger cell;
 # - setup repair by sizing only, then hold repair. On release-4's ECO
 #   result this took the flow's slack from -1.327 to -0.177 ns (runs/eco-9):
 #   the antenna rounds had rerouted a macro address net at three times its
@@ -33,6 +35,9 @@ set clock_leaf_move_um 40
 set clock_limits {3.0 0.6 0.03}
 set register_move_slack_ns 1.0
 set register_near_um 150
+set setup_margin_ns 0.05
+set setup_slew_ns 0.8
+set setup_buffer_move_um 40
 set driver_buffer_cell sg13g2_buf_4
 set gate_buffer_cell sg13g2_buf_4
 
@@ -279,14 +284,16 @@ proc split_by_gap {sinks index gap_um} {
   return $groups
 }
 
-# Legalize the clock leaf buffers with every older cell locked, and take out
-# each one that lands more than move_um from its group's middle: its sinks
-# go back to the net they came from. On release-6 the two buffers that the
-# legalizer put 350 and 460 um from their registers left their slew as it
-# was (0.342 to 0.338 ns) or worse (0.221 to 0.259 ns) and added 0.15 to
-# 0.22 ns of insertion. The others stay locked until the reroute, so the
-# cells added after them cannot push them away.
-proc clock_leaf_placement {before move_um log} {
+# Legalize new buffers with every older cell locked, and take out each one
+# that lands more than move_um from its place (points_var names a dict of
+# buffer and point): its loads go back to the net they came from. On
+# release-6 the two clock leaf buffers that the legalizer put 350 and 460
+# um from their registers left their slew as it was (0.342 to 0.338 ns) or
+# worse (0.221 to 0.259 ns) and added 0.15 to 0.22 ns of insertion. The
+# others stay locked until the reroute, so the cells added after them cannot
+# push them away.
+proc buffer_placement {before points_var move_um log} {
+  upvar #0 $points_var points
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
@@ -300,7 +307,7 @@ proc clock_leaf_placement {before move_um log} {
     $inst setPlacementStatus PLACED
   }
   set removed 0
-  foreach {name point} $::clock_leaf_points {
+  foreach {name point} $points {
     set inst [$block findInst $name]
     lassign [inst_center $inst] x y
     set moved [expr {hypot($x - [lindex $point 0], $y - [lindex $point 1])}]
@@ -318,11 +325,11 @@ proc clock_leaf_placement {before move_um log} {
     }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
-    dict unset ::clock_leaf_points $name
+    dict unset points $name
     incr removed
-    puts $log [format "%s taken out: legalized %.0f um from its group's middle" $name $moved]
+    puts $log [format "%s taken out: legalized %.0f um from its place" $name $moved]
   }
-  dict for {name point} $::clock_leaf_points {
+  dict for {name point} $points {
     [$block findInst $name] setPlacementStatus LOCKED
   }
   return $removed
@@ -370,6 +377,63 @@ proc driver_fixes {report_file buffer_cell log} {
       incr buffered
       set loads [lsearch -all -inline -not [lmap iterm [[$driver getNet] getITerms] {[$iterm getInst] getName}] $inst_name]
       puts $log "$check $name [format %.3f $value] (limit $limit): $inst_name ($master) buffered by $loads"
+    }
+  }
+  return [list $resized $buffered]
+}
+
+# Weak drivers on the paths that miss setup at the slow corner by less than
+# margin_ns: each driver output on such a path whose edge is slower than
+# slew_ns, on no clock net, gets a larger cell of its family, or a buffer
+# at its output that takes over the loads where the family has none. On
+# the mended RTL's second layout the worst path after the second session
+# ended at a clock gate's enable through a sg13g2_nand4_1 whose 0.116 pF
+# wire gave it a 2.06 ns edge and 1.71 ns of delay (-0.238 ns), and a
+# sg13g2_nand3_1 drove a line-buffer register with a 3.75 ns edge; on
+# release-6 the one endpoint that missed was behind such a sg13g2_nand3_1.
+# Sizing alone, the repair after it, has no larger cell for either.
+proc setup_driver_fixes {margin_ns slew_ns buffer_cell log} {
+  set done {}
+  set resized 0
+  set buffered 0
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 \
+                      -endpoint_path_count 1 -slack_max $margin_ns] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew <= $slew_ns} {
+        continue
+      }
+      set driver [sta::sta_to_db_pin $pin]
+      set inst [$driver getInst]
+      set inst_name [$inst getName]
+      set net [$driver getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [[$inst getMaster] isBlock] \
+        || [dict exists $done $inst_name]} {
+        continue
+      }
+      dict set done $inst_name 1
+      set master [[$inst getMaster] getName]
+      set slack [format %.3f [sta::time_sta_ui [$path_end slack]]]
+      set bigger [larger_master $master 1]
+      if {$bigger ne ""} {
+        replace_cell $inst_name $bigger
+        incr resized
+        puts $log "setup $slack ns at [get_full_name [$path_end pin]]: $inst_name $master to $bigger (edge [format %.3f $slew] ns)"
+      } else {
+        set index [incr ::setup_buffer_index]
+        insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $pin] \
+          -location [pin_xy $driver] -buffer_name setup_buf_$index -net_name setup_net_$index
+        foreach iterm [[$driver getNet] getITerms] {
+          if {[$iterm getInst] ne $inst} {
+            dict set ::setup_buffer_points [[$iterm getInst] getName] [pin_xy $driver]
+          }
+        }
+        incr buffered
+        puts $log "setup $slack ns at [get_full_name [$path_end pin]]: $inst_name ($master, edge [format %.3f $slew] ns) buffered at its output"
+      }
     }
   }
   return [list $resized $buffered]
@@ -484,14 +548,20 @@ foreach entry $pins {
 set ::clock_leaf_points {}
 set count [clock_leaf_buffers $rest $by_clock $clock_limits $clock_leaf_cell $clock_group_um $clock_leaf_cost_ns $log]
 stamp "$count clock buffers for the other late-slewing registers"
-set count [clock_leaf_placement $before $clock_leaf_move_um $log]
+set count [buffer_placement $before ::clock_leaf_points $clock_leaf_move_um $log]
 stamp "$count clock buffers taken out, legalized too far from their registers"
-set held [concat [lmap iterm $moved {$iterm getInst}] [lmap {name point} $::clock_leaf_points {$block findInst $name}]]
-foreach inst $held {
-  $inst setPlacementStatus LOCKED
+foreach iterm $moved {
+  [$iterm getInst] setPlacementStatus LOCKED
 }
 lassign [driver_fixes $build/eco_electrical_second.rpt $driver_buffer_cell $log] resized buffered
 stamp "electrical misses: $resized drivers sized up, $buffered buffered"
+set ::setup_buffer_points {}
+lassign [setup_driver_fixes $setup_margin_ns $setup_slew_ns $driver_buffer_cell $log] resized buffered
+stamp "slow edges on paths within $setup_margin_ns ns of setup: $resized drivers sized up, $buffered buffered"
+set count [buffer_placement $before ::setup_buffer_points $setup_buffer_move_um $log]
+stamp "$count of those buffers taken out, legalized too far from their drivers"
+set held [concat [lmap iterm $moved {$iterm getInst}] \
+  [lmap {name point} [concat $::clock_leaf_points $::setup_buffer_points] {$block findInst $name}]]
 set count [macro_pin_buffers $build/eco_electrical_macro.rpt 0.5]
 stamp "$count buffers beside macro pins"
 repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_buffer_removal -repair_tns 100

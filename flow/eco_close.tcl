@@ -186,12 +186,15 @@ proc clock_register_moves {pins by_clock limits min_slack near_um log} {
     lassign [inst_center $driver_inst] dx dy
     lassign [inst_center $inst] x y
     set old [$inst getLocation]
+    set old_orient [$inst getOrient]
     $inst setPlacementStatus PLACED
     $inst setLocation [ord::microns_to_dbu $dx] [ord::microns_to_dbu $dy]
     detailed_placement
     lassign [inst_center $inst] nx ny
     set distance [expr {abs($nx - $dx) + abs($ny - $dy)}]
     if {$distance > $near_um} {
+      # The legalizer may have flipped it for another row
+      $inst setOrient $old_orient
       $inst setLocation {*}$old
       $inst setPlacementStatus LOCKED
       puts $log [format "%s not moved: legalized %.0f um from its driver %s" $name $distance [$driver_inst getName]]

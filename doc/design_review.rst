@@ -110,9 +110,9 @@ that shows the fix. Where a covering run has not been made yet, the row says so.
        (cts-1); the planned tree 2.51 to 3.82 ns routed (release-2), with
        the leaf-tree buffers beside their gates 2.36 to 3.12 ns
        (release-3), and with delay cells taken out of the late chains in
-       the ECO stage 2.36 to 2.87 ns (release-4, nominal RC). Not met in
-       release-6: 2.401 to 3.026 ns at maximum RC (specification, Clock
-       insertion).
+       the ECO stage 2.36 to 2.87 ns (release-4, nominal RC). At maximum RC
+       release-6 missed the cap with 2.401 to 3.026 ns, and release-7 meets
+       it with 2.366 to 2.992 ns (specification, Clock insertion).
    * - DR-12
      - Each FIFO half was reset by either domain's reset, so a reset of one
        domain cleared flops that feed running logic in the other inside its
@@ -204,7 +204,10 @@ estimates from the kit's LEF and Liberty files, not runs.
        The stock tree misses by 1.54 ns after the tree (route-2); with the
        gates kept with their registers the miss after the tree is 0.33 ns
        (cts-2), and it is not the worst path of route-3. Met in release-6,
-       whose one setup miss (-0.003 ns) is at a line-buffer register.
+       whose one setup miss (-0.003 ns) is at a line-buffer register, and in
+       release-7, whose four misses are at a line-buffer register
+       (-0.131 ns) and at three write-master counters on paths from
+       ``axi_bvalid`` (-0.078 ns at worst).
    * - DR-19
      - With 5% OCV a balanced tree already shows about 0.27 ns of skew, and
        a leaf gate adds about 0.3 ns to its sinks that ungated sinks of the
@@ -212,10 +215,10 @@ estimates from the kit's LEF and Liberty files, not runs.
      - high
      - The skew script states how derates and common-path credit count;
        ungated groups get a stage matched to the leaf gate.
-     - ``make clock-insertion``, slow and fast. Not met in release-6: a
-       skew of 0.625 ns at the slow corner on maximum RC (0.252 ns fast).
-       Release-4 had 0.51 ns on nominal RC (release-3 0.75 ns, release-2
-       1.31 ns).
+     - ``make clock-insertion``, slow and fast. Not met in release-7: a
+       skew of 0.626 ns at the slow corner on maximum RC (0.302 ns fast),
+       where release-6 had 0.625 ns (0.252 ns fast). Release-4 had 0.51 ns
+       on nominal RC (release-3 0.75 ns, release-2 1.31 ns).
    * - DR-20
      - The longest ``pix_clk`` path is about 2.9 mm, so insertion reaches
        about 2.9 ns against the 3.0 ns cap.
@@ -224,8 +227,8 @@ estimates from the kit's LEF and Liberty files, not runs.
        south gap.
      - ``make clock-insertion`` after the tree (3.06 ns, cts-2) and after
        routing (3.82 ns, release-2; 3.12 ns, release-3; 2.87 ns,
-       release-4; 3.026 ns at maximum RC, release-6). Not met in
-       release-6.
+       release-4; 3.026 ns at maximum RC, release-6; 2.992 ns at maximum
+       RC, release-7). Met in release-7, not in release-6.
    * - DR-21
      - The SRAMs' input hold is 0.85 to 1.03 ns at the slow corner, so with
        the macro clocks on a free branch every address and data input needs
@@ -236,7 +239,9 @@ estimates from the kit's LEF and Liberty files, not runs.
      - Sign-off hold on the macro pins at both corners. Not built: the
        macro clock pins stay on the free branch. Release-3's hold misses
        (0.064 ns, fast corner) were at ``current_fraction``, not at the
-       macros; release-6 meets hold everywhere.
+       macros. Release-6 and release-7 meet hold everywhere, and the worst
+       hold path of release-7 at the slow corner ends at an even-line
+       macro's data input (+0.166 ns).
    * - DR-22
      - Skew between branches of up to 0.6 ns exceeds a flop's clock-to-output
        (0.38 ns), so direct transfers between branches need hold repair, and
@@ -244,25 +249,29 @@ estimates from the kit's LEF and Liberty files, not runs.
      - medium
      - Pad with buffers and wire like the long branches; units that exchange
        much data share a branch.
-     - Sign-off hold at both corners: release-6 met at every corner
-       (+0.021 ns fast; release-4 +0.053 ns), release-3 met at the slow
-       corner and -0.064 ns at the fast (release-2 -0.20 and -0.10 ns),
-       against -0.99 ns with the stock tree (signoff-2). Padding still uses
-       delay cells.
+     - Sign-off hold at both corners: release-7 met at every corner
+       (+0.058 ns fast; release-6 +0.021 ns, release-4 +0.053 ns), release-3
+       met at the slow corner and -0.064 ns at the fast (release-2 -0.20 and
+       -0.10 ns), against -0.99 ns with the stock tree (signoff-2). Padding
+       still uses delay cells.
    * - DR-23
      - A leaf ``sg13g2_slgcp_1`` driving eight loads reaches the 150 ps clock
        slew limit at the typical corner before wire is added.
      - medium
      - Leaf gates drive at most about 25 fF or a buffer beside them; a root
        gate and its buffer abut.
-     - Sign-off clocks check, listed in signoff/pending with release-6's
-       figures (4 pins up to 242 ps; release-5 1 pin, 208 ps; release-4
-       17 pins, 250 ps; release-3 16 pins, 227 ps; release-2 22 pins,
-       256 ps). The root gates have their buffer beside them; the leaf
-       gates' first buffers, which the legalization put up to 300 um away
-       in the sparse channel rows, are moved back beside their gates by the
-       clock stage since release-3 (run cts-4). Release-6's worst pin sits
-       460 um from a clock leaf buffer of the ECO stage's third session.
+     - Sign-off clocks check, listed in signoff/pending with release-7's
+       figures (7 pins up to 234 ps; release-6 4 pins, 242 ps; release-5
+       1 pin, 208 ps; release-4 17 pins, 250 ps; release-3 16 pins, 227 ps;
+       release-2 22 pins, 256 ps). The root gates have their buffer beside
+       them; the leaf gates' first buffers, which the legalization put up to
+       300 um away in the sparse channel rows, are moved back beside their
+       gates by the clock stage since release-3 (run cts-4). Release-6's
+       worst pin sits 460 um from a clock leaf buffer of the ECO stage's
+       third session. Since release-7 that session moves a register whose
+       clock pin slews late beside its leaf clock driver where setup slack
+       allows, and adds leaf buffers only within the clock's arrival window.
+       Release-7's worst pin is ``u_current.current_fraction[20]_reg``.
    * - DR-24
      - Signals cross the line array vertically only through the corridor and
        its outer sides, since Metal1 to Metal4 are closed over a macro and
@@ -275,7 +284,9 @@ estimates from the kit's LEF and Liberty files, not runs.
        (98 edges in route-3 and release-2; 2 with cts-4's buffers beside
        their gates; 42 in release-3 and release-4, after routing repairs that
        added more buffers with the Metal5 estimate); release-6's global
-       routes have no overflow.
+       routes have no overflow. In release-7 the routing stage's global
+       routes have none, while placement's global route overflows on 4
+       gcells.
    * - DR-25
      - A closed root gate stops the logic that computes its own enable, and
        the wake-up term of each gate was not named.
@@ -297,7 +308,7 @@ estimates from the kit's LEF and Liberty files, not runs.
      - low
      - The trunk end splits into two buffers from the start.
      - Sign-off electrical fanout: no pin over 8 in route-3 and release-2
-       to release-6.
+       to release-7.
    * - DR-28
      - Chains stitched by place can end on a synchronizer's first stage, or
        far from ``scan_out``, and hops between branches need hold repair in
@@ -306,13 +317,13 @@ estimates from the kit's LEF and Liberty files, not runs.
      - No chain ends on a first stage (scan stage rule); shift hold repair in
        the flow with ``scan_en`` free.
      - ``make scan-shift`` (0 mismatches, route-3 and release-2 to
-       release-6); sign-off crossings (pass, route-3 and release-2 to
-       release-6).
+       release-7); sign-off crossings (pass, route-3 and release-2 to
+       release-7).
    * - DR-29
      - The SRAM pins sit on 64 phases of the 0.48 um Metal2 pitch, so few are
        on a track, and a crowded channel may leave a pin without access.
      - low
      - Channel rows at one in three leave room for off-track access.
-     - Detailed routes of route-2, route-3 and release-2 to release-6 end
+     - Detailed routes of route-2, route-3 and release-2 to release-7 end
        at 0 violations, and the sign-off's routing check and LVS are clean
-       on route-2 and release-2 to release-6.
+       on route-2 and release-2 to release-7.

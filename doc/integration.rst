@@ -11,8 +11,8 @@ and the design itself in the specification.
 
 The block is not signed off: the items that miss stand in the last section.
 Unless a paragraph names another run, the figures below come from
-release-6, the layout of the RTL as frozen at 69ed638 on the outline of
-2,544 x 1,696 um, its views and its sign-off (run release-6).
+release-7, the layout of the RTL as frozen at a7a7f6b on the outline of
+2,544 x 1,696 um, its views and its sign-off (run release-7).
 
 Views
 -----
@@ -21,7 +21,7 @@ Views
 openroad session of its own. The GDS and SPEFs are those of the flow's final
 stage, and each Liberty model is written with the SPEF of its own corner.
 The abstract LEF and the two Liberty models are committed in ``views/`` as
-generated files, copied from release-6; the sign-off configuration
+generated files, copied from release-7; the sign-off configuration
 lists them under ``[[rebuilt]]``, so that every sign-off run holds them
 equal to the views it has just rebuilt (Liberty figures within 1%). The
 GDS, netlist, SPEFs and mode SDCs are built, never committed.
@@ -118,7 +118,7 @@ at this scale. Pin centres:
 
 The views stage checks that every signal pin of the LEF lies on its group's
 edge and layer and that both supply pins are on TopMetal1 alone, and stops
-otherwise. On release-6's views it found 372 signal pins and 2 supply pins
+otherwise. On release-7's views it found 372 signal pins and 2 supply pins
 in place.
 
 Supplies and static drop
@@ -134,7 +134,7 @@ The sign-off drop analysis feeds each rail at exactly those five points at
 the full-load power of the bench. ``make signoff`` then groups its voltage
 maps by the nearest feed point (``scripts/ir_by_feed.py``, which writes
 ``build/signoff/ir_by_feed.txt`` and judges nothing), to give the worst drop
-in the area that each point serves (release-6):
+in the area that each point serves (release-7):
 
 .. list-table::
    :header-rows: 1
@@ -146,37 +146,37 @@ in the area that each point serves (release-6):
      - VSS drop (mV)
    * - south-west
      - 72.06, 19.90
-     - 7.74
+     - 7.59
      - 34.26, 19.90
-     - 7.73
+     - 7.56
    * - south-east
      - 2491.26, 19.90
-     - 12.09
+     - 12.23
      - 2453.46, 19.90
-     - 12.38
+     - 12.65
    * - north-west
      - 72.06, 1673.54
-     - 8.33
+     - 7.67
      - 34.26, 1673.95
-     - 8.14
+     - 7.64
    * - north-east
      - 2491.26, 1673.54
-     - 11.81
+     - 12.28
      - 2453.46, 1673.95
-     - 12.27
+     - 12.94
    * - centre
      - 1281.66, 848.00
-     - 12.37
+     - 12.91
      - 1243.86, 848.00
-     - 12.66
+     - 12.94
 
-The sign-off's ``ir`` check gives the worst drop as 12.4 mV on VDD (1.03%
-of 1.2 V) and 12.7 mV on VSS (1.06%) at the bench's full-load activity
-(typical corner, release-6). The requirement allows 2% at 1.25 times
+The sign-off's ``ir`` check gives the worst drop as 12.9 mV on VDD (1.08%
+of 1.2 V) and 12.9 mV on VSS (1.08%) at the bench's full-load activity
+(typical corner, release-7). The requirement allows 2% at 1.25 times
 full-load power, which is 1.6% (19.2 mV) at full-load power since static
-drop scales with the current. The block therefore takes 66% of the drop
+drop scales with the current. The block therefore takes 67% of the drop
 budget, and the chip's grid from its pads to the five TopMetal2 taps may
-drop at most 6.5 mV at full-load power (8.1 mV at 1.25 times) on each rail
+drop at most 6.2 mV at full-load power (7.8 mV at 1.25 times) on each rail
 for the sum to hold. The centre and the two east feed points see the most
 drop, the east ones nearest the overdrive table and its clock gates.
 
@@ -188,7 +188,7 @@ scripted trunk to the centre of their registers. The Liberty models give the
 insertion delay from the clock pin to the registers as ``min_clock_tree_path``
 and ``max_clock_tree_path``.
 
-The figures are those of the committed models, which release-6 wrote from
+The figures are those of the committed models, which release-7 wrote from
 the SPEF of each corner (maximum RC at the slow corner, minimum at the
 fast one):
 
@@ -201,34 +201,35 @@ fast one):
      - Skew (ns)
    * - ``pix_clk``
      - slow
-     - 2.062 to 2.729
-     - 0.667
+     - 2.060 to 2.702
+     - 0.642
    * - ``pix_clk``
      - fast
-     - 0.865 to 1.147
-     - 0.282
+     - 0.821 to 1.136
+     - 0.315
    * - ``mem_clk``
      - slow
-     - 1.432 to 1.668
-     - 0.236
+     - 1.428 to 1.811
+     - 0.383
    * - ``mem_clk``
      - fast
-     - 0.606 to 0.711
-     - 0.105
+     - 0.608 to 0.765
+     - 0.157
 
 These are without derates. The specification caps ``pix_clk`` insertion at
 3.0 ns and skew at 0.6 ns at the slow corner, because the formatter's clock
 is balanced against this block. With sign-off's 5% derates, at every sink
-and on the same SPEFs, ``make clock-insertion`` measures 2.401 to 3.026 ns
-and a skew of 0.625 ns at the slow corner (1.000 to 1.252 ns and 0.252 ns
-at the fast one), so release-6 misses both caps, by 26 and 25 ps. The port
+and on the same SPEFs, ``make clock-insertion`` measures 2.366 to 2.992 ns
+and a skew of 0.626 ns at the slow corner (0.937 to 1.239 ns and 0.302 ns
+at the fast one), so release-7 meets the insertion cap, with 8 ps to spare,
+and misses the skew cap by 26 ps. The port
 budgets below count from the mean clock arrival at the block's registers,
 so the chip's tree must deliver the receiver's and the formatter's clocks
 at that mean. The integration check uses the midpoint of the model's
-insertion for it (2.40 ns slow, 1.01 ns fast on ``pix_clk``; 1.55 and
-0.66 ns on ``mem_clk``). ``mem_clk`` has no cap (``make
-clock-insertion`` gives 1.726 to 1.931 ns, skew 0.205 ns, at the slow
-corner and 0.718 to 0.799 ns at the fast one), but the memory controller's
+insertion for it (2.38 ns slow, 0.98 ns fast on ``pix_clk``; 1.62 and
+0.69 ns on ``mem_clk``). ``mem_clk`` has no cap (``make
+clock-insertion`` gives 1.714 to 2.073 ns, skew 0.359 ns, at the slow
+corner and 0.715 to 0.853 ns at the fast one), but the memory controller's
 frame-store ports see the same budgets against it.
 
 Port budgets and loads
@@ -294,10 +295,10 @@ port budget through the model. ``make integration-check-mutant`` feeds it a
 LEF without ``vin_data[3]`` and a slow model whose ``vin_data[47]`` asks
 0.2 ns more setup, and must see it fail on both.
 
-On release-6's views the check passed at both corners. Every pin was on
+On release-7's views the check passed at both corners. Every pin was on
 its edge and layer, the model's clock insertion equalled the block's to the
 picosecond, and the largest difference at one port in a judged figure was
-2 ps (``axi_wdata[33]`` latest clock-to-output, slow corner). The worst
+1 ps (``axi_araddr[21]`` latest clock-to-output, slow corner). The worst
 figures by group, in ns:
 
 .. list-table::
@@ -309,39 +310,39 @@ figures by group, in ns:
      - Fast, block / model
    * - setup at input
      - ``vin_*``
-     - 0.944 / 0.944
-     - 0.388 / 0.388
+     - 1.080 / 1.080
+     - 0.446 / 0.446
    * - hold at input
      - ``vin_*``
-     - 1.703 / 1.703
-     - 0.749 / 0.749
+     - 1.435 / 1.435
+     - 0.701 / 0.701
    * - setup at input
      - AXI inputs
-     - 0.675 / 0.675
-     - 0.205 / 0.205
+     - 0.747 / 0.747
+     - 0.237 / 0.237
    * - hold at input
      - AXI inputs
-     - 0.935 / 0.935
-     - 0.431 / 0.431
+     - 1.053 / 1.053
+     - 0.482 / 0.482
    * - clock-to-output, latest
      - ``vout_*``
-     - 5.008 / 5.008
-     - 1.878 / 1.878
+     - 4.742 / 4.741
+     - 1.758 / 1.758
    * - clock-to-output, latest
      - AXI outputs
-     - 3.108 / 3.107
-     - 1.182 / 1.181
+     - 3.269 / 3.268
+     - 1.224 / 1.223
    * - clock-to-output, earliest
      - ``vout_*``
-     - 3.067 / 3.137
-     - 1.266 / 1.308
+     - 3.128 / 3.199
+     - 1.259 / 1.300
    * - clock-to-output, earliest
      - AXI outputs
-     - 1.997 / 2.061
-     - 0.833 / 0.869
+     - 1.980 / 2.048
+     - 0.827 / 0.864
 
 The setup and hold times count from the clock edge at the block's clock pin,
-so they hold the insertion delay: ``vin_*`` needs its data held 1.70 ns after
+so they hold the insertion delay: ``vin_*`` needs its data held 1.44 ns after
 the ``pix_clk`` edge at the pin at the slow corner, which a receiver clocked
 at the block's mean register arrival provides.
 
@@ -355,34 +356,34 @@ insertion (see Clocks) and without derates:
      - Slow, setup / hold
      - Fast, setup / hold
    * - ``vin_*``
-     - 0.495 / 0.642
-     - 2.440 / 0.207
+     - 0.373 / 0.896
+     - 2.410 / 0.228
    * - ``vout_*``
-     - 1.222 / 0.691
-     - 2.962 / 0.252
+     - 1.474 / 0.768
+     - 3.055 / 0.271
    * - ``stat_*``
-     - 1.600 / 1.348
-     - 3.070 / 0.452
+     - 1.935 / 1.177
+     - 3.191 / 0.421
    * - AXI inputs
-     - 0.319 / 0.565
-     - 1.680 / 0.177
+     - 0.177 / 0.517
+     - 1.621 / 0.154
    * - AXI outputs
-     - 0.987 / 0.461
-     - 2.021 / 0.160
+     - 0.896 / 0.378
+     - 2.007 / 0.128
 
 Every budget holds through the model at both corners. AXI inputs keep the
-least setup, 0.32 ns at the slow corner before the 5% derate that sign-off
+least setup, 0.18 ns at the slow corner before the 5% derate that sign-off
 applies.
 
 The model writer keeps only the latest clock-to-output of each output, one
 figure for a rising and one for a falling output, so the chip's hold check at
 an output sees the earlier of those two where the earliest path applies. That
-is up to 135 ps late at one port (``scan_out[1]``, slow corner). On the
-functional outputs it is up to 95 ps (``stat_*``), 81 ps (``vout_*``) and
-69 ps (AXI) at the slow corner, and 54, 50 and 39 ps at the fast one (the
+is up to 132 ps late at one port (``scan_out[1]``, slow corner). On the
+functional outputs it is up to 88 ps (``stat_*``), 79 ps (``vout_*``) and
+70 ps (AXI) at the slow corner, and 49, 45 and 39 ps at the fast one (the
 earliest rows, which the check lists and does not judge). The chip must
 allow for it in hold at the formatter and the memory controller. With it,
-the AXI outputs keep about 120 ps of hold at the fast corner. The setup and
+the AXI outputs keep about 90 ps of hold at the fast corner. The setup and
 hold times at the inputs are scalars taken at an ideal input edge, so a
 slow input slew at the chip level is not seen in them.
 
@@ -442,9 +443,12 @@ tied low.
    * - Chain
      - Clock
      - Flops
-   * - 0 to 5 (``scan_in[k]`` to ``scan_out[k]``)
+   * - 0 to 4 (``scan_in[k]`` to ``scan_out[k]``)
      - ``pix_clk``
-     - 1,664 each
+     - 1,665 each
+   * - 5
+     - ``pix_clk``
+     - 1,664
    * - 6
      - ``mem_clk``
      - 1,350
@@ -452,8 +456,8 @@ tied low.
      - ``mem_clk``
      - 1,349
 
-The longest chain sets a shift of 1,664 cycles, 66.6 us at 25 MHz. These
-are the chains of release-6's final netlist (12,683 flops), and a shift
+The longest chain sets a shift of 1,665 cycles, 66.6 us at 25 MHz. These
+are the chains of release-7's final netlist (12,688 flops), and a shift
 through all eight came back without a mismatch (``make scan-shift``).
 
 Frame store
@@ -499,7 +503,7 @@ burst has arrived, so the controller may order reads and writes freely.
 Power
 -----
 
-The power of the three bench workloads, measured on release-6's final
+The power of the three bench workloads, measured on release-7's final
 netlist with its nominal SPEF at the typical corner (1.20 V, 25 C), with
 activity over three frames of 512 x 64 active pixels each (``make
 workload-power``, which writes these figures to
@@ -515,57 +519,67 @@ workload-power``, which writes these figures to
      - Clock tree (mW)
      - Leakage (mW)
    * - full load
-     - 88.50
-     - 85.38
+     - 88.45
+     - 85.33
      - 3.12
-     - 42.49
+     - 42.24
      - 0.025
    * - partial load
-     - 34.48
-     - 33.48
+     - 34.53
+     - 33.52
      - 1.00
-     - 19.13
+     - 19.12
      - 0.025
    * - idle
-     - 10.80
-     - 10.79
+     - 10.63
+     - 10.63
      - 0.002
-     - 8.52
+     - 8.33
      - 0.025
 
 Standard cells include the clock tree; the clock-tree column is the power of
-the clock network alone. Standard-cell power in idle is 12.6% of full load
-(the specification allows 15%) and in partial load 39.2% (45% allowed). Each
+the clock network alone. Standard-cell power in idle is 12.5% of full load
+(the specification allows 15%) and in partial load 39.3% (45% allowed). Each
 line macro is enabled on 19.17% (slots 0 and 1) or 17.54% (slots 2 to 4) of
 the full-load cycles and on none in partial load, each even-line macro on
-20.79% in full and partial load, and no macro in idle. In idle, 8.52 of the
-10.80 mW is clock network; the run does not break it down by branch.
+20.79% in full and partial load, and no macro in idle. In idle, 8.33 of the
+10.63 mW is clock network; the run does not break it down by branch.
 
 Not signed off
 --------------
 
-Release-6's sign-off ends SIGNOFF OPEN: 27 checks pass, DRC with the kit's
+Release-7's sign-off ends SIGNOFF OPEN: 27 checks pass, DRC with the kit's
 extra rules (0 markers), LVS, routing, antenna, IR, crossings, equivalence,
 gate-level simulation and ``rebuilt`` (the committed views equal the
 rebuilt ones) among them. Three checks stay open, each in
 ``signoff/pending`` with its figure:
 
-- ``slack``: setup -0.003 ns in the functional mode at the slow corner on
-  1 of 26,711 endpoints, ``tap_words[271]_reg`` of the line buffer, which
-  its gate ``_14347_`` drives unbuffered from a pin-channel row 329 um
-  away; every other endpoint, the ports and ``mem_clk`` meet setup, and
-  hold is met at every corner in both modes (+0.021 ns at the fast
-  corner);
-- ``electrical``: 6 pins over the slew limit and 4 over the capacitance
-  limit at the slow corner and none at the others, among them that
-  register input and its gate, a buffer at 303 fF against 300 fF and a line
-  macro output at 66.6 fF against 64 fF;
-- ``clocks``: 4 register clock pins over 150 ps of slew at the typical
-  corner (242 ps); the port skew is met (0.16 ns at most).
+- ``slack``: setup -0.131 ns in the functional mode at the slow corner on
+  4 of 26,717 endpoints (-0.246 ns in all). The worst is
+  ``tap_words[174]_reg`` of the line buffer, reached from
+  ``tap_select[6]_reg`` through the line-buffer gate ``_13881_``, whose
+  output has a 2.94 ns slew. The other three are registers of the AXI
+  write master (``lines_before[3]``, ``lines_before[2]`` and
+  ``lines_after[2]``) behind the ``axi_bvalid`` input on ``mem_clk``, at
+  -0.078 ns at worst with sign-off's derates. Hold is met at every corner
+  in both modes (+0.058 ns at the fast corner);
+- ``electrical``: 13 pins over the slew limit and 5 over the capacitance
+  limit at the slow corner, 3 over the capacitance limit at the typical
+  corner and none at the fast one, among them the input of
+  ``driver_buf_243974`` behind that gate at 2.94 ns against 2.507 ns, the
+  output of the configuration register ``shadow_table[1]_reg`` at
+  366.5 fF against 300 fF (328.2 fF at the typical corner) and two SRAM
+  outputs at up to 67.5 fF against 64 fF;
+- ``clocks``: 7 register clock pins over 150 ps of slew at the typical
+  corner (234 ps at ``u_current.current_fraction[20]_reg``); the port
+  skew is met.
 
-Of the project's own checks, ``make clock-insertion`` misses both
-``pix_clk`` caps (see Clocks) and the others pass, each seen to fail on its
-bad input. The port budgets count from the mean register arrival, and the
-integration check above meets them through the models; a chip that
+Of the project's own checks, ``make clock-insertion`` misses the
+``pix_clk`` skew cap with 0.626 ns at maximum RC against 0.6 ns, while the
+insertion meets its cap at 2.992 ns (see Clocks). The ``mem_clk`` skew grew
+from 0.205 ns on release-6 to 0.359 ns, which no cap limits. The other
+checks pass, each seen to fail on its bad input. The port budgets count
+from the mean register arrival, and the integration check above meets
+them through the models; a chip that
 balances the formatter's clock against this block must allow for the
 spread in the Clocks section.

@@ -897,7 +897,7 @@ trees. The estimates agree with the counts within 7% in total. Both lie well
 above the planned 32,000 cells, mainly because of flop storage that the plan
 did not count: the read and write FIFOs (32 entries of 65 and 66 bits), the
 prefetch FIFO (24 pairs) and the shadow table (648 flops). The RTL
-frozen now comes to 48,548 cells in release-6's synthesis, 45,641 without
+frozen now comes to 48,554 cells in release-7's synthesis, 45,648 without
 buffers and ties.
 
 ``TAPS`` is set to the value whose cell count and macro count come nearest
@@ -958,10 +958,12 @@ place-1 to release-5 used, and the outline follows from its measured area
 faults in the reference path (run function-4), and two commits mended
 them, each with its reason in its commit message: 5fd716f (priming behind
 the write responses, restart of a stopped previous path, events behind the
-encoder's words) and 69ed638 (line headers in a two-entry queue). The RTL
-is now frozen at the sources of 69ed638, which release-6 used. Any later
-change to the RTL needs a reason from a report, a review or a failing
-test, named in its commit.
+encoder's words) and 69ed638 (line headers in a two-entry queue); release-6
+used those sources. A further fault, the pairing of write outcomes with
+records when both buffers are opened again before their outcomes arrive
+(run function-5), was mended in a7a7f6b. The RTL is now frozen at the
+sources of a7a7f6b, which release-7 used. Any later change to the RTL needs
+a reason from a report, a review or a failing test, named in its commit.
 
 Floorplan
 ---------
@@ -1170,7 +1172,7 @@ of 2,505 x 1,670 um, where the same netlist starts at 53.8%. In place-3 repair
 and port buffers took the utilization to 56%, and in cts-1 the tree and hold
 buffers to 63%. On the frozen outline, repair, the clock trees with their
 padding, the hold buffers and the antenna diodes took the design area to
-2,519,673 um2 in release-6 (cells 1,624,813 um2, macros 894,860 um2), 60.3%
+2,522,052 um2 in release-7 (cells 1,627,192 um2, macros 894,860 um2), 60.3%
 of the core.
 
 Macro duty
@@ -1204,7 +1206,7 @@ frame, a write on even lines and a read on odd ones. The figures are for
      - 20.8%
 
 The workload power script measures the duty on the final netlist
-(release-6, ``full_load``, three measured frames): 19.17% for the line
+(release-7, ``full_load``, three measured frames): 19.17% for the line
 macros of slots 0 and 1 and 17.54% for the others, 20.79% for each
 even-line bank, and no enabled cycle in ``idle``. The frame-average read
 share is a little under the table's 16.6% because the window is clamped at
@@ -1266,12 +1268,12 @@ estimate is about 4 mV for each net (0.3% of 1.2 V). This is an estimate from a 
 sheet; the densest region draws about twice the average.
 
 The limit is 1.6% (19.2 mV) at full-load power, which is 2% at 1.25 times
-that power. Release-6's sign-off, fed at the five points of each rail at
-the bench's full-load activity, came to 66% of that limit (the figures are
+that power. Release-7's sign-off, fed at the five points of each rail at
+the bench's full-load activity, came to 67% of that limit (the figures are
 in the integration notes, Supplies and static drop). The estimate above is
-low, mainly because the full-load power came out at 88.5 mW rather than
-57 mW, 42.5 mW of it in the clock network (``make workload-power``,
-release-6). The macros draw about 1 mA (line) and 1.7 mA (even-line) each
+low, mainly because the full-load power came out at 88.4 mW rather than
+57 mW, 42.2 mW of it in the clock network (``make workload-power``,
+release-7). The macros draw about 1 mA (line) and 1.7 mA (even-line) each
 through their Metal5 straps, which adds well under 0.1 mV. The sign-off drop
 check on the routed layout, at the power of the bench workload, decides.
 
@@ -1412,17 +1414,18 @@ delay cells out of those chains on the routed, extracted database (3 cells
 there), which gave 2.36 to 2.87 ns and a skew of 0.51 ns in release-4,
 within both caps, on the nominal extraction that the script then read.
 
-Release-6 is the first release measured at maximum RC. It gives 2.401 to
-3.026 ns and a skew of 0.625 ns at the slow corner, so it misses both caps
-(1.000 to 1.252 ns and 0.252 ns at the fast corner on minimum RC). Its three
-latest sinks (``u_input.u_config_registers.shadow_table[441]_reg`` at
-3.026 ns, two line-buffer registers at 3.016 and 3.015 ns) sit behind two
-of the clock leaf buffers that the ECO stage's third session adds for
-late-slewing register groups, one 460 um from its register and one
-legalized 350 um from its two registers. Before that session the flow's
-extraction gave 2.402 to 2.983 ns. Run eco-11 took such buffers out and met both caps
-by the flow's extraction (2.418 to 2.977 ns, skew 0.559 ns), but lost
-0.24 ns of setup and was reverted.
+Release-6 was the first release measured at maximum RC: 2.401 to 3.026 ns
+and a skew of 0.625 ns at the slow corner, with its latest sinks behind
+clock leaf buffers that the ECO stage's third session had placed far from
+their registers. Since release-7 that session moves such registers beside
+their clock driver where setup allows, and adds a leaf buffer only where the
+group's latest arrival plus 0.2 ns stays inside the caps. Release-7 gives
+2.366 to 2.992 ns and a skew of 0.626 ns at the slow corner (0.937 to
+1.239 ns and 0.302 ns at the fast corner on minimum RC), so it meets the
+insertion cap and misses the skew cap by 26 ps. Its earliest sink is a line
+macro's clock pin and its latest a ``vout_data`` register behind the video
+clock gate. The span was already 2.371 to 2.965 ns before the third session
+by the flow's extraction.
 
 Current-path stages
 ~~~~~~~~~~~~~~~~~~~

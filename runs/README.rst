@@ -397,3 +397,21 @@ gcell edges. Area is cells and macros, with the utilization of the core.
      - not run
      - 2.52 (60%)
      - ``eco-11.rst``
+   * - function-5
+     - RTL bench, coverage and mutants with the frame controller's count of outcomes to be dropped; prime_order gains frames that open both buffers again before their outcomes arrive
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``function-5.rst``
+   * - release-7
+     - the release run of the RTL at a7a7f6b: make -j2 build/flow/5_eco2.odb, the third ECO session with moved clock registers and setup driver fixes at d5aa7e9, final stage and views, make -j2 signoff at f741915, in one folder; to GDS, views, the whole sign-off and the project's checks
+     - -0.131 / -0.078 (sign-off)
+     - -0.246
+     - +0.166 (slow), +0.058 (fast), sign-off
+     - 4 at placement, none at routing
+     - 0 markers (3 of 3 items)
+     - 2.52 (60%)
+     - ``release-7.rst``

@@ -9,13 +9,13 @@ chroma, 96 bits per eight pixels) in an external frame store, written and read
 over two AXI4 masters at 166 MHz. The block is one flat level with ten
 256x48 line-buffer macros and two 256x64 even-line macros (`TAPS` = 4).
 
-Release 1.3. The block is built from RTL to GDS and its hand-off views, and
+Release 1.4. The block is built from RTL to GDS and its hand-off views, and
 it is not signed off: the misses below stand in `signoff/pending`, each with
 its figure and run.
 
-![Routed layout](runs/release-6.png)
+![Routed layout](runs/release-7.png)
 
-The released layout (run release-6) on the frozen outline of 2,544 x 1,696
+The released layout (run release-7) on the frozen outline of 2,544 x 1,696
 um, cells coloured by unit: the line-buffer array in the north with rows for
 its capture and driver cells in the pin channels and the corridor between
 its two columns, the read and write paths with their FIFOs in the
@@ -26,53 +26,51 @@ the east edge.
 
 ## Targets and results
 
-Each figure names the run that made it; runs/ has the records. Release-6 is
-the release run, on the RTL as function-4 mended it (commits 5fd716f and
-69ed638): the flow to `5_eco2.odb` at 69ed638, the ECO stage's third session at a5f9fe4,
-the final stage with SPEFs at sign-off's RC corners and the views at
-59e4983, then `make -j2 signoff SIGNOFF_FLAGS=--record` at ef8bc3c and the
-sign-off alone again at cde15ac (runs/release-6 gives each step). The flow
-inputs of this checkout are those of the run, and only the synthesis stamp
-has changed form since (ccb66f6). Release-6's first sign-off failed
-crossings on the configuration only (the outcome FIFO is two bits wide
-now), which b6b31c5 mended. Eco-11 then took out the clock buffers that the
-legalizer had put far from their registers. It met the insertion caps but
-lost 0.24 ns of setup, so it was reverted and had no sign-off run
-(runs/eco-11).
+Each figure names the run that made it; runs/ has the records. Release-7 is
+the release run, on the RTL as function-5 mended it (commit a7a7f6b): the
+flow to `5_eco2.odb` from the RTL, the ECO stage's third session at d5aa7e9
+(registers with late-slewing clock pins moved beside their clock drivers,
+leaf clock buffers only within the clock's arrival window, slow-edged drivers
+on near-failing paths sized up or buffered), the final stage and the views,
+then `make -j2 signoff SIGNOFF_FLAGS=--record` at f741915 (runs/release-7
+gives each step). The flow inputs of this checkout are those of the run.
+Release-7 meets the `pix_clk` insertion cap that release-6 missed, but it is
+worse than release-6 in setup, slew and capacitance, register clock slew and
+`mem_clk` skew, and it still misses the `pix_clk` skew cap (see Status).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| sustained rate, full load | 2.0 pixels a clock | 2.000 | function-4 (bench `full_load`); release-6 (sign-off `goals`) |
-| latency, input to output | at most 6 cycles | 6 | function-4; release-6 |
-| bench runs against the model | all pass | 12 of 12, with the overdrive rule checked over the frame | function-4; sign-off `bench` 16 of 16 in release-6 |
-| line and branch coverage | 90% each | 99.58% and 98.86% | function-4 |
-| mutants caught, all modules / control | 85% / 70% | 90.0% / 95% (27 of 30, 19 of 20) | function-4 |
-| cells at synthesis (`TAPS` 4) | about 32,000 | 48,548 cells, 45,641 without buffers and ties, 43% over | release-6 (sign-off `size`) |
-| outline | 3:2, at most 4,314,624 um2 | 2,544 x 1,696 um, 4,314,624 um2 | release-6 (sign-off `goals`) |
-| design area | | 2,519,673 um2 (cells 1,624,813, macros 894,860), 60.3% of the core | release-6 |
-| global route overflow | none before detailed routing | none, at placement and at routing | release-6 |
-| router violations | none | 0, after each of the ECO stage's detailed routes too | release-6 |
-| setup slack, slow corner, `func` | not negative | `pix_clk` -0.003 ns (1 endpoint, `u_previous.u_line_buffer.tap_words[271]_reg`); every other endpoint met | release-6 (sign-off `slack`) |
-| hold slack, all corners and modes | not negative | met: worst +0.021 ns at the fast corner, +0.120 ns typical, +0.250 ns slow, both modes | release-6 (sign-off timing tables) |
-| slew and capacitance | kit limits | 6 pins over the slew limit and 4 over the capacitance limit at the slow corner, none at the others | release-6 (sign-off `electrical`) |
-| `pix_clk` insertion delay, slow corner (maximum RC) | at most 3.0 ns | 2.401 to 3.026 ns: missed | release-6 (`make clock-insertion`) |
-| `pix_clk` skew, slow corner (maximum RC) | at most 0.6 ns | 0.625 ns: missed (0.252 ns at the fast corner, minimum RC) | release-6 |
-| `mem_clk` insertion and skew, slow corner | | 1.726 to 1.931 ns, skew 0.205 ns | release-6 |
-| register clock slew, typical corner | at most 150 ps | 242 ps (4 pins) | release-6 (sign-off `clocks`) |
-| port skew | at most 0.5 ns | 0.16 ns at most (0 of 162 `pix_clk` and 0 of 226 `mem_clk` port registers over) | release-6 (sign-off `clocks`) |
-| antenna | no violation | none | release-6 (sign-off `antenna`) |
-| DRC, kit deck with its extra rules | no marker | 0 markers (862 rules, 50 minutes) | release-6 (sign-off) |
-| LVS | clean | clean | release-6 (sign-off) |
-| static IR drop, five feed points a rail | at most 1.6% at full-load power | 12.4 mV on VDD (1.03%), 12.7 mV on VSS (1.06%) | release-6 (sign-off) |
-| power, full / partial / idle load | | 88.50 / 34.48 / 10.80 mW, of which SRAMs 3.12 / 1.00 / 0.002 mW (typical corner) | release-6 (`make workload-power`) |
-| idle / partial-load standard-cell power | at most 15% / 45% of full load | 12.6% / 39.2% (10.79 and 33.48 of 85.38 mW) | release-6 |
-| line macro enable duty, full load | at most 30% | 19.17% (even-line banks 20.79%); none enabled in idle | release-6 |
-| flops behind a clock gate | at least 90% | 98.14% (12,447 of 12,683) | release-6 (`make gating-share`) |
-| scan shift through all eight chains | no mismatch | 0 mismatches, chains of 1,664 (pix) and 1,350/1,349 (mem) | release-6 (`make scan-shift`) |
-| control outputs known after reset (four-state) | none unknown | 0 of 16 | release-6 (`make fourstate`) |
-| views against the routed block | within 10 ps | within 2 ps at both corners; every pin on its edge and layer | release-6 (`make integration-check`) |
-| flow and sign-off run time | about five hours | 2 h 17 min: the flow 81 min (routing 19, the ECO stage 52 in three sessions, 12 threads), the sign-off 56 min at 8 jobs beside the project's checks | release-6 |
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; slack, electrical and clocks open, each in `signoff/pending` (the first run failed crossings on the configuration, since mended) | release-6 (second sign-off at cde15ac) |
+| sustained rate, full load | 2.0 pixels a clock | 2.000 | function-5 (bench `full_load`); release-7 (sign-off `goals`) |
+| latency, input to output | at most 6 cycles | 6 | function-5; release-7 |
+| bench runs against the model | all pass | 12 of 12, with the overdrive rule checked over the frame | function-5; sign-off `bench` 16 of 16 in release-7 |
+| line and branch coverage | 90% each | 99.72% and 99.02% | function-5 |
+| mutants caught, all modules / control | 85% / 70% | 90.0% / 95% (27 of 30, 19 of 20) | function-5 |
+| cells at synthesis (`TAPS` 4) | about 32,000 | 48,554 cells, 45,648 without buffers and ties, 43% over | release-7 (sign-off `size`) |
+| outline | 3:2, at most 4,314,624 um2 | 2,544 x 1,696 um, 4,314,624 um2 | release-7 (sign-off `goals`) |
+| design area | | 2,522,052 um2 (cells 1,627,192, macros 894,860), 60.3% of the core | release-7 |
+| global route overflow | none before detailed routing | none at routing; 4 gcells over by one track each in placement's estimate | release-7 |
+| router violations | none | 0, after each of the ECO stage's detailed routes too | release-7 |
+| setup slack, slow corner, `func` | not negative | -0.131 ns on 4 of 26,717 endpoints (-0.246 ns in all), worst `u_previous.u_line_buffer.tap_words[174]_reg` on `pix_clk`, `u_write.u_axi_write_master.lines_before[3]_reg` at -0.078 ns on `mem_clk`; +0.941 ns typical, +1.514 ns fast; `shift` met (+2.995 ns slow) | release-7 (sign-off `slack`) |
+| hold slack, all corners and modes | not negative | met: worst +0.058 ns at the fast corner, +0.119 ns typical, +0.166 ns slow, both modes | release-7 (sign-off timing tables) |
+| slew and capacitance | kit limits | 13 pins over the slew limit and 5 over the capacitance limit at the slow corner, 3 over the capacitance limit at the typical corner | release-7 (sign-off `electrical`) |
+| `pix_clk` insertion delay, slow corner (maximum RC) | at most 3.0 ns | 2.366 to 2.992 ns | release-7 (`make clock-insertion`) |
+| `pix_clk` skew, slow corner (maximum RC) | at most 0.6 ns | 0.626 ns: missed (0.302 ns at the fast corner, minimum RC) | release-7 |
+| `mem_clk` insertion and skew, slow corner | | 1.714 to 2.073 ns, skew 0.359 ns | release-7 |
+| register clock slew, typical corner | at most 150 ps | 234 ps (7 pins) | release-7 (sign-off `clocks`) |
+| port skew | at most 0.5 ns | 0.36 ns at most (release-6: 0.16 ns) | release-7 (sign-off `clocks`) |
+| antenna | no violation | none | release-7 (sign-off `antenna`) |
+| DRC, kit deck with its extra rules | no marker | 0 markers (40 minutes) | release-7 (sign-off) |
+| LVS | clean | clean | release-7 (sign-off) |
+| static IR drop, five feed points a rail | at most 1.6% at full-load power | 12.9 mV on VDD (1.08%), 12.9 mV on VSS (1.08%) | release-7 (sign-off) |
+| power, full / partial / idle load | | 88.45 / 34.53 / 10.63 mW, of which SRAMs 3.12 / 1.00 / 0.002 mW (typical corner) | release-7 (`make workload-power`) |
+| idle / partial-load standard-cell power | at most 15% / 45% of full load | 12.5% / 39.3% (10.63 and 33.52 of 85.33 mW) | release-7 |
+| line macro enable duty, full load | at most 30% | 19.17% (even-line banks 20.79%); none enabled in idle | release-7 |
+| flops behind a clock gate | at least 90% | 98.09% (12,446 of 12,688) | release-7 (`make gating-share`) |
+| scan shift through all eight chains | no mismatch | 0 mismatches, chains of 1,665 and 1,664 (pix) and 1,350 and 1,349 (mem) | release-7 (`make scan-shift`) |
+| control outputs known after reset (four-state) | none unknown | 0 of 16 | release-7 (`make fourstate`) |
+| views against the routed block | within 10 ps | within 1 ps at both corners; every pin on its edge and layer | release-7 (`make integration-check`) |
+| flow and sign-off run time | about five hours | the flow about 70 min (routing 18, the ECO stage 43 in three sessions, 12 threads), the sign-off 41 min at 8 jobs beside the project's checks | release-7 |
+| sign-off | SIGNOFF PASS | SIGNOFF OPEN: 27 checks pass; slack, electrical and clocks open, each in `signoff/pending` (a first run at 495222b failed grid on two registers left flipped by the ECO stage, since mended) | release-7 |
 
 ## Using it
 
@@ -94,11 +92,11 @@ corners, netlist, SPEFs at nominal RC and at both RC corners, and SDC in
 checks with their failing-input runs, the integrator's check of the views
 among them. `make -j2 signoff` runs the
 sign-off and the project's checks side by side; it ends with a non-zero
-status while any check misses its bar. In the release run (release-6)
+status while any check misses its bar. In the release run (release-7)
 synthesis took under a minute, placement 4 minutes (4 threads), the clock
-stage 4, routing 19, and the ECO stage 52 in its three sessions with their
-extractions (12 threads); in the sign-off at 8 jobs the DRC alone ran 50
-minutes (runs/release-6). Other targets: `make
+stage 4, routing 18, and the ECO stage 43 in its three sessions with their
+extractions (12 threads); in the sign-off at 8 jobs the DRC alone ran
+40 minutes (runs/release-7). Other targets: `make
 vectors`, `make bench`, `make synth`, `make place`, `make cts`, `make
 route`, `make eco`, `make gds`, `make views`, and each own check (`make
 scan-shift`, `fourstate`, `workload-power`, `gating-share`,
@@ -133,66 +131,85 @@ proof (`formal/line_buffer.sby`), Python 3, and the IHP SG13G2 kit in
 
 ## Status
 
-Release 1.3. The RTL is frozen at the sources of commit 69ed638
+Release 1.4. The RTL is frozen at the sources of commit a7a7f6b
 (specification, RTL freeze): the sources frozen at 78a3053 with the three
-mends of function-4, each with its reason in its commit. Priming reads a line
-of a record whose outcome is still due only after that line's write response.
-A restart of a stopped previous path fetches from line 0. Frame and line
-events reach the write packer behind the encoder's words, and a cut line sets
-`stat_write_overrun` once. Each mend has a bench run that fails on the frozen
-RTL (`prime_order`, `restart`, `line_events`; `write_stall` follows the new
-priming rule), and the bench frame store makes write data visible only at its
-response (runs/function-4).
+mends of function-4 and the one of function-5, each with its reason in its
+commit. Priming reads a line of a record whose outcome is still due only
+after that line's write response. A restart of a stopped previous path
+fetches from line 0. Frame and line events reach the write packer behind the
+encoder's words, and a cut line sets `stat_write_overrun` once. When a
+buffer is opened again before the outcome of the frame that last used it
+arrives, that outcome and its line answers are dropped, however many are
+due, and each record is judged by its own frame's responses. Each mend has a
+bench run that fails on the RTL before it (`prime_order`, `restart`,
+`line_events`; `write_stall` follows the new priming rule), and the bench
+frame store makes write data visible only at its response (runs/function-4,
+runs/function-5).
 
-The checkout builds release-6's flow. It is release-5's, with the ECO stage
-in three sessions, and two changes: placement writes an empty congestion
-report when the router writes none, and the final stage writes SPEFs at
-sign-off's RC corners, from which the Liberty models and `make
-clock-insertion` take their own corner's. The ECO stage's third session as
-eco-10 and eco-11 ran it is kept in `runs/eco-10.tcl` and `runs/eco-11.tcl`,
-outside the build and CI. They ran at commits ccd8731 and 7781578. The
-committed views are release-6's, which its sign-off's `rebuilt` check held
-equal to the ones it rebuilt.
+The checkout builds release-7's flow. It is release-6's with a new third
+session of the ECO stage. A register whose clock pin slews late moves beside
+its leaf clock driver where its data paths keep 1.0 ns of setup slack and
+the driver's arrival keeps the sink inside the window that the `pix_clk`
+caps leave; the others get leaf clock buffers only where the group's latest
+arrival plus 0.2 ns stays in that window, and a buffer legalized more than
+40 um from its place is taken out. Drivers with edges over 0.8 ns on paths
+within 0.05 ns of setup are sized up or buffered. The third session as
+release-6, eco-10 and eco-11 ran it is kept in `runs/release-6-eco_close.tcl`,
+`runs/eco-10.tcl` and `runs/eco-11.tcl`, outside the build and CI; they ran
+at commits a5f9fe4, ccd8731 and 7781578. The committed views are
+release-7's, which its sign-off's `rebuilt` check held equal to the ones it
+rebuilt.
 
-Release-6's sign-off ends SIGNOFF OPEN: 27 checks pass, among them DRC with
-the kit's extra rules (0 markers), LVS, routing, IR, power, antenna,
+Release-7's sign-off ends SIGNOFF OPEN: 27 checks pass, among them DRC with
+the kit's extra rules (0 markers), LVS, grid, routing, IR, power, antenna,
 crossings, equivalence, gate-level simulation and the bench, and slack,
-clocks and electrical stay open. Its first run had failed crossings on the
-configuration (the outcome FIFO entry still named one-bit storage), which
-b6b31c5 mended before the second. Of the
-project's checks, the clock insertion check misses both caps at maximum RC,
-and every other check meets its bar. It is not signed off.
+clocks and electrical stay open. A first run had failed grid on two
+registers that the ECO stage's clock step left flipped in their rows,
+which d5aa7e9 mended before the layout was rebuilt. Of the project's checks, the clock
+insertion check meets the insertion cap and misses the skew cap at maximum
+RC, and every other check meets its bar. It is not signed off.
 
-What is open, each in `signoff/pending` with its figure and attempts:
+Release-7 holds neither release-6's setup, electrical and clock slew figures
+nor release-5's register clock slew, and misses the `pix_clk` skew cap. The
+RTL mend needed a new
+run from the RTL, whose routing and first two ECO sessions left -0.238 ns
+of setup where release-6's had left -0.017 ns, and the third session's new
+steps fixed the worst of that path but not the line-buffer gates in the
+full pin-channel rows. What is open, each in `signoff/pending` with its
+figure and attempts:
 
-- Setup: -0.003 ns in `func` at the slow corner on 1 endpoint,
-  `u_previous.u_line_buffer.tap_words[271]_reg`. Its line-buffer gate
-  `_14347_` (sg13g2_nand3_1) sits in a pin-channel row and drives that
-  register alone, 329 um south across the line macros, unbuffered
-  (runs/release-6).
-- Slew and capacitance: 6 and 4 pins at the slow corner, none at the others.
-  The worst are that gate's output and its register's D (2.64 ns against
-  2.51 ns), a buffer at 303 fF against 300 fF, and a line macro's data
-  output at 66.6 fF against 64 fF.
-- Clock insertion and skew: `pix_clk` 2.401 to 3.026 ns and 0.625 ns at
-  maximum RC, against 3.0 and 0.6 ns. The three latest sinks sit behind two
-  clock leaf buffers of the ECO stage's third session. One is at the middle
-  of a group spread over 460 um in y, and the legalizer put the other 350 um
-  from its registers, beyond a full pin-channel row. After the second
-  session the figure was 2.402 to 2.983 ns. Eco-11 took such buffers out and
-  met both caps, but setup fell to -0.277 ns by the flow's extraction, so it
-  was reverted.
-- Clocks: 4 register clock pins over 150 ps of slew at the typical corner
-  (242 ps, `u_input.u_config_registers.shadow_table[441]_reg`, behind the
-  first of those buffers); port skew is met.
-- The cell count is 45,641 against the planned 32,000. Most of the excess is
+- Setup: -0.131 ns in `func` at the slow corner on 4 endpoints (release-6:
+  -0.003 ns on 1). The worst, `u_previous.u_line_buffer.tap_words[174]_reg`,
+  is behind line-buffer gate `_13881_` (sg13g2_nand3_1) in a pin-channel
+  row, whose repair buffer the legalizer put 340 um away, since those rows
+  have no free site. The `mem_clk` path from `axi_bvalid` through the write
+  master's line-answer counters misses too (-0.078 ns at sign-off, -0.115 ns
+  by the flow's extraction; release-6 met).
+- Slew and capacitance: 13 and 5 pins at the slow corner and 3 capacitance
+  pins at the typical corner (release-6: 6 and 4, none at typical). The worst
+  slew is that buffer's input (2.94 ns against 2.507 ns). Two of the
+  capacitance misses are shadow-table registers, one of them moved by the
+  clock step, whose move checks setup slack but not the load it adds.
+- Clock insertion and skew: `pix_clk` 2.366 to 2.992 ns at maximum RC, so
+  the 3.0 ns cap is met, but the skew is 0.626 ns against 0.6 ns. The
+  earliest sink is a line macro's clock pin and the latest a `vout_data`
+  register on the video clock gate's leaf, which the third session did not
+  touch. After the second session the span was already 2.371 to 2.965 ns.
+  `mem_clk` has no cap; its skew rose to 0.359 ns (release-6: 0.205 ns).
+- Clocks: 7 register clock pins over 150 ps of slew at the typical corner,
+  worst 234 ps at `u_current.current_fraction[20]_reg` (release-6: 4 pins,
+  242 ps; release-5: 1 pin, 208 ps). Six of them have too little setup slack
+  to move beside their driver, two found no room nearer than 329 um, and a
+  leaf buffer would take their late sinks past the insertion window. Port
+  skew is met.
+- The cell count is 45,648 against the planned 32,000. Most of the excess is
   FIFO and table storage in flops that the plan did not count.
 - Three mutants over all modules and one of the control draw survive; each
-  is argued equivalent at the ports in runs/function-3. No bench run reaches
-  the frame controller's branch that drops the outcome of a buffer reopened
-  before its old outcome arrived. The catch of the outcome FIFO's pointer
-  mutant by `write_stall` rests on its entry count and a margin of two edges
-  (runs/function-4).
+  is argued equivalent at the ports in runs/function-3. The catch of the
+  outcome FIFO's pointer mutant by `write_stall` rests on its entry count
+  and a margin of two edges (runs/function-4). The count of outcomes to be
+  dropped rests on a derived bound of fewer than 63 due frames, and no run
+  drives it near that bound (runs/function-5).
 - The vertical blanking that priming needs (interface, about 1,050 cycles at
   a width of 1920 and 300 at 512) is derived in the specification, not
   measured on the bench.
@@ -202,12 +219,12 @@ What is open, each in `signoff/pending` with its figure and attempts:
   the budget could reopen that buffer before the overflow is reported. No
   run covers this.
 - The flow's RC corners scale the nominal extraction's resistance and
-  capacitance by 1.11 and 0.89, while release-6's sign-off notes that its
+  capacitance by 1.11 and 0.89, while the sign-off notes that its
   maximum and minimum RC for this kit's rules are the capacitance times 1.12
   and 0.88. The flow's corner figures, the insertion check's among them, can
   therefore differ a little from sign-off's. No run has measured by how much.
 - `axi_rlast` is not used: the read master counts beats.
-- The models' earliest clock-to-output is up to 135 ps later than the
-  block's (`scan_out[1]` at the slow corner, release-6's integration check).
+- The models' earliest clock-to-output is up to 132 ps later than the
+  block's (`scan_out[1]` at the slow corner, release-7's integration check).
   The chip must allow for it in hold at the formatter and the memory
   controller.

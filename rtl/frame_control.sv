@@ -61,6 +61,8 @@ module frame_control #(
   input  logic                 write_outcome_error,
   input  logic                 write_line_answered,
   input  logic                 write_overrun_buffer,
+  input  logic                 write_unmarked,
+  input  logic                 write_unmarked_buffer,
   input  logic                 write_link_up
 );
 
@@ -133,6 +135,7 @@ module frame_control #(
   logic          read_failed;
   logic          outcome_target;
   logic          outcome_take;
+  logic          unmarked;
   logic          reopen;
   logic          dropped;
   logic [10:3]   next_read_words;
@@ -331,8 +334,14 @@ module frame_control #(
   assign outcome_target = awaiting[write_buffer] ? write_buffer : !write_buffer;
   assign outcome_take = write_outcome_valid & (dropping == '0) & (|awaiting)
                       & (record_state[outcome_target] != RECORD_OPEN);
-  // A buffer opened while its record awaits an outcome that is not taken in the same cycle
-  assign reopen = open_write & awaiting[write_buffer] & !(outcome_take & (outcome_target == write_buffer));
+  // A frame that the packer ends unmarked has no outcome, so its record stops awaiting one. The
+  // packer ends a frame at the latest when the next frame's begin reaches it, a few cycles after
+  // that frame opens, so the record in that buffer is still the unmarked frame's.
+  assign unmarked = write_unmarked & awaiting[write_unmarked_buffer];
+  // A buffer opened while its record awaits an outcome that is neither taken nor given up in the
+  // same cycle
+  assign reopen = open_write & awaiting[write_buffer] & !(outcome_take & (outcome_target == write_buffer))
+                & !(unmarked & (write_unmarked_buffer == write_buffer));
   assign dropped = write_outcome_valid & (dropping != '0);
 
   always_ff @(posedge pix_clk or negedge pix_reset_n) begin
@@ -359,7 +368,8 @@ module frame_control #(
           record_state[b] <= RECORD_OPEN;
         end else if (!write_link_up & ((record_state[b] == RECORD_OPEN) | (record_state[b] == RECORD_CLOSED))) begin
           record_state[b] <= RECORD_FAILED;
-        end else if (((write_failed & (current_buffer == 1'(b))) | (overrun_failed & (write_overrun_buffer == 1'(b))))
+        end else if (((write_failed & (current_buffer == 1'(b))) | (overrun_failed & (write_overrun_buffer == 1'(b)))
+                      | (unmarked & (write_unmarked_buffer == 1'(b))))
                      & ((record_state[b] == RECORD_OPEN) | (record_state[b] == RECORD_CLOSED))) begin
           record_state[b] <= RECORD_FAILED;
         end else if (read_failed & (read_buffer == 1'(b))) begin
@@ -374,7 +384,7 @@ module frame_control #(
           awaiting[b] <= 1'b0;
         end else if (open_write & (write_buffer == 1'(b))) begin
           awaiting[b] <= 1'b1;
-        end else if (outcome_take & (outcome_target == 1'(b))) begin
+        end else if ((outcome_take & (outcome_target == 1'(b))) | (unmarked & (write_unmarked_buffer == 1'(b)))) begin
           awaiting[b] <= 1'b0;
         end
       end
@@ -388,13 +398,15 @@ module frame_control #(
       end
 
       // Outcomes to be dropped: one more at each reopened buffer, one less at each dropped outcome.
-      // Each frame still due holds a frame end mark in the packer (at most 3), the write FIFO (32),
-      // the write master (1) or the outcome FIFO (4), so fewer than 63 are ever due.
+      // Each frame still due holds a frame end mark in the packer (at most 1), the write FIFO (32),
+      // the write master (1) or the outcome FIFO (4), so fewer than 63 are ever due, however long
+      // the write port stalls.
       if (!write_link_up) begin
         dropping <= '0;
       end else begin
         dropping <= dropping + 6'(reopen) - 6'(dropped);
         assert (!(reopen && !dropped && (dropping == 6'h3f)));
+        assert (!(unmarked && outcome_take && (outcome_target == write_unmarked_buffer)));
       end
     end
   end

@@ -158,6 +158,8 @@ module tcon_od #(
   logic                write_close;
   logic                write_overrun;
   logic                write_overrun_buffer;
+  logic                write_unmarked;
+  logic                write_unmarked_buffer;
   logic                write_line_answered;
   logic                open_buffer;
   logic                write_outcome_valid;
@@ -265,6 +267,8 @@ module tcon_od #(
     .write_outcome_error (write_outcome_error),
     .write_line_answered (write_line_answered),
     .write_overrun_buffer (write_overrun_buffer),
+    .write_unmarked      (write_unmarked),
+    .write_unmarked_buffer (write_unmarked_buffer),
     .write_link_up       (write_link_up)
   );
 
@@ -390,6 +394,8 @@ module tcon_od #(
     .line_cut            (line_cut),
     .write_overrun       (write_overrun),
     .write_overrun_buffer (write_overrun_buffer),
+    .write_unmarked      (write_unmarked),
+    .write_unmarked_buffer (write_unmarked_buffer),
     .write_outcome_valid (write_outcome_valid),
     .write_outcome_error (write_outcome_error),
     .write_line_answered (write_line_answered),

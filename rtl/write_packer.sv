@@ -4,6 +4,9 @@
 // finds the FIFO full, or a cut line, abandons the frame: the rest of the open line is sent as pad
 // beats, then the mark, and nothing more until the next frame begins. Only a full FIFO is reported
 // as an overrun, with the buffer of the frame it abandons; the frame controller reports a cut line.
+// A frame that ends while the mark of an earlier one still waits has pushed nothing, and it gets no
+// mark of its own: it is reported as unmarked, with its buffer, so that the frame controller expects
+// no outcome for it. The packer thus holds at most one mark, however long the FIFO stays full.
 module write_packer (
   input  logic         pix_clk,
   input  logic         pix_reset_n,
@@ -24,6 +27,8 @@ module write_packer (
   input  logic         line_cut,
   output logic         write_overrun,
   output logic         overrun_buffer,
+  output logic         frame_unmarked,
+  output logic         unmarked_buffer,
 
   // write FIFO
   output logic         fifo_push,
@@ -49,7 +54,7 @@ module write_packer (
   logic [63:0] carry;
   logic [8:0]  beats_left;
   logic [8:0]  pad_count;
-  logic [1:0]  mark_count;
+  logic        mark_due;
 
   logic        backlog;
   logic        due;
@@ -66,7 +71,7 @@ module write_packer (
 
   // Root gate
   assign gate_enable = frame_begin | line_begin | word_valid | write_close | line_cut
-                       | pending | close_pending | backlog | write_overrun
+                       | pending | close_pending | backlog | write_overrun | frame_unmarked
                        | (writing & ~fifo_link_up);
 
   clock_gate u_gate_write (
@@ -78,7 +83,7 @@ module write_packer (
 
   // A header or beat is due in the cycle it arrives, so a full FIFO or an
   // unsent backlog at that moment is an overflow.
-  assign backlog = (pad_count != 9'd0) | (mark_count != 2'd0);
+  assign backlog = (pad_count != 9'd0) | mark_due;
   assign due = writing & (pending | line_begin | word_valid);
   assign abandon = writing & (line_cut | (due & (fifo_full | backlog)));
 
@@ -123,9 +128,11 @@ module write_packer (
       carry <= '0;
       beats_left <= '0;
       pad_count <= '0;
-      mark_count <= '0;
+      mark_due <= 1'b0;
       write_overrun <= 1'b0;
       overrun_buffer <= 1'b0;
+      frame_unmarked <= 1'b0;
+      unmarked_buffer <= 1'b0;
     end else if (!fifo_link_up) begin
       // The mem side has dropped or will drop everything queued, so the frame is given up silently
       writing <= 1'b0;
@@ -133,8 +140,9 @@ module write_packer (
       pending <= 1'b0;
       beats_left <= '0;
       pad_count <= '0;
-      mark_count <= '0;
+      mark_due <= 1'b0;
       write_overrun <= 1'b0;
+      frame_unmarked <= 1'b0;
     end else begin
       if (frame_begin) begin
         writing <= frame_write;
@@ -171,13 +179,25 @@ module write_packer (
       end
 
       pad_count <= pad_count + (end_frame ? beats_left : 9'd0) - {8'b0, push_pad};
-      mark_count <= mark_count + {1'b0, end_frame} - {1'b0, push_mark};
+
+      // A backlog is only ever left by the end of a frame, and a beat or header due behind it
+      // abandons the frame, so a frame that ends with a backlog has pushed nothing and its mark
+      // is not needed. The buffer is the one of the frame that ends, taken before a frame begin
+      // in the same cycle replaces it.
+      if (end_frame & ~backlog) begin
+        mark_due <= 1'b1;
+      end else if (push_mark) begin
+        mark_due <= 1'b0;
+      end
+      frame_unmarked <= end_frame & backlog;
+      unmarked_buffer <= overrun_buffer;
       write_overrun <= abandon & ~line_cut;
 
       // Words of one line are four cycles apart, and the events arrive behind the words of the
       // lines before them
       assert (!(writing && pending && (line_begin || word_valid)));
       assert (!(writing && line_begin && word_valid));
+      assert (!(end_frame && backlog && (beats_left != 9'd0)));
     end
   end
 

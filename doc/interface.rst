@@ -352,6 +352,11 @@ Where requests meet
      - that outcome, and the answers of that frame's lines, are dropped; the
        frame that opened the buffer is judged by its own responses, and its
        lines are read only after their own answers
+   * - write stall that spans several ``vin_frame_start``
+     - each frame whose writes overflow the write FIFO fails and sets
+       ``stat_write_overrun`` in its own frame; once the stall has ended and
+       the FIFO has drained, frames are written again and the next frame
+       with enough blanking is overdriven
    * - ``vin_frame_start`` while the write link is down
      - the frame is not written and the next frame passes through
    * - active line cut short

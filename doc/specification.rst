@@ -273,9 +273,14 @@ into the write FIFO, which holds 32 entries of 66 bits:
      - frame end mark
      -
 
-Every frame that begins with ``write_frame`` high ends with exactly one frame
-end mark, an abandoned frame too, unless the write link drops. A close waits
-until the open line is complete.
+Every frame that begins with ``write_frame`` high ends with one frame end
+mark, an abandoned frame too, unless the write link drops or the mark of an
+earlier frame is still waiting for room in the FIFO. A frame that ends behind
+a waiting mark has pushed nothing, since any header or beat due behind that
+mark abandons it. It gets no mark of its own, and the packer reports it to
+the frame controller as unmarked, with its buffer. The packer therefore holds
+at most one mark, however long the FIFO stays full. A close waits until the
+open line is complete.
 
 A line's last word leaves the encoder up to 11 cycles after the line's last
 pair. The frame and line events (frame begin, line header, write close and
@@ -544,7 +549,9 @@ the last active line), written or failed.
   waiting for one. A frame whose buffer is opened again before its outcome
   arrives has lost its record: its outcome is dropped, as are the answers of
   its lines, however many such frames are still due, and the frame that
-  opened the buffer is judged by its own responses. Ahead of each outcome
+  opened the buffer is judged by its own responses. A frame that the packer
+  reports as unmarked fails, and no outcome is awaited for it, so each
+  opened frame is matched by exactly one outcome or one unmarked report. Ahead of each outcome
   come the answers of the frame's lines (see the write path), and the
   controller counts the answered lines of the oldest record still waiting.
 - The previous path's frame boundary is the end of the last active line of
@@ -1495,7 +1502,11 @@ The write side sees pops about five cycles late through the pointer
 synchronizer. This matters only for the entries popped just before a stall,
 about two at 0.375 beats a cycle, and the margin covers them. The reference
 model refuses stalls that fill between 29 and 40 entries, where the outcome
-depends on the exact AXI timing.
+depends on the exact AXI timing. For a stall that reaches the next frame
+start it adds up the entries frame by frame, and it leaves
+``stat_write_overrun`` open in a frame that falls between the two bounds,
+since the frames that read that reference during the stall pass through
+either way.
 
 Priming
 ~~~~~~~

@@ -7,7 +7,7 @@ from dataclasses import dataclass, field
 from codec import decode_line, encode_reference_line
 from config import ConfigSets
 from filter import filter_line
-from frame_store import LINE_PITCH, bursts_per_line
+from frame_store import LINE_PITCH, beat_count, bursts_per_line
 from table import build_lookup, overdrive_pair
 
 LATENCY = 6
@@ -37,6 +37,11 @@ FETCH_CROSSING_CYCLES = 64
 # at least OVERFLOW_SURE always overflow the 32 entries
 OVERFLOW_SAFE = 29
 OVERFLOW_SURE = 40
+
+# After a write stall the master takes at most one FIFO entry a mem_clk cycle and one address
+# every other cycle, and with eight bursts open it waits for a response. Two cycles an entry and
+# one write latency, with OUTCOME_EARLIEST for the pointer crossings, bound the drain.
+DRAIN_CYCLES_PER_ENTRY = 2
 
 # Check modes. An EITHER pair is the model's pair or the pass-through pair, and
 # stat_overdrive tells which: a frame switches at most once, from table pairs to
@@ -145,6 +150,8 @@ class Record:
         # last pair of each reference line, and whether a link drop may have found it written
         self.line_ends = {}
         self.unsure = False
+        # the write stall over several frames that may or may not have overflowed into this record
+        self.stall = None
         self._decoded = None
         self._filtered = {}
 
@@ -159,6 +166,23 @@ class Record:
         if panel_line not in cache:
             cache[panel_line] = filter_line(self.decoded(), panel_line, coefficients, taps)
         return cache[panel_line]
+
+
+class WriteStall:
+    """A write stall that reaches the next frame start, counted frame by frame.
+
+    entries is what the write FIFO would hold had nothing overflowed, state is "clear" while
+    no frame can have overflowed, "maybe" once one may have, and "overflow" once one has.
+    """
+
+    def __init__(self, start, end):
+        self.start = start
+        self.end = end
+        self.entries = 0.0
+        self.answers = 0
+        self.state = "clear"
+        self.drain = 0
+        self.settle = 0
 
 
 class Frame:
@@ -239,6 +263,7 @@ class Model:
         self.scan(stimulus)
 
         longest_write = max([axi.write_latency[1]] + [high for _, _, high in axi.write_latency_changes])
+        self.longest_write = longest_write
         self.write_settle = SETTLE_CYCLES + mem_to_pix(longest_write)
         self.read_settle = SETTLE_CYCLES + mem_to_pix(axi.read_latency[1])
         self.buffer_bases = set()
@@ -261,6 +286,8 @@ class Model:
         for cycle, latency in axi.read_errors_after:
             stall_at.setdefault(cycle, []).append(("read_error", latency))
         self.response_holds = [(cycle, cycle + mem_to_pix(length)) for cycle, length in axi.response_holds]
+        self.long_stalls = []
+        self.stall = None
 
         in_reset = True
         low_from = 0
@@ -369,6 +396,8 @@ class Model:
         self.last_good_packet = None
 
     def pix_reset(self, t):
+        self.check_stall_reset(t, "pix")
+
         # The mem side drains whatever was in flight, so the burst counts are lost
         frame = self.frame
         if frame is not None and frame.write_record is not None:
@@ -383,6 +412,8 @@ class Model:
         self.dont_care.add(t - 1)
 
     def mem_reset(self, t):
+        self.check_stall_reset(t, "mem")
+
         # A record keeps its state once every response is in, the others fail
         for record in self.records:
             if record is None or record.state != "writing":
@@ -548,6 +579,13 @@ class Model:
             return False
         if t - record.end < OUTCOME_EARLIEST:
             return False
+        for stall in self.long_stalls:
+            if record.end + self.write_settle <= stall.start or record.end >= stall.end + stall.settle:
+                continue
+            if t < stall.end:
+                return False
+            if t < stall.end + stall.settle:
+                return None
         for start, end in self.response_holds:
             if record.end + self.write_settle <= start or record.end >= end:
                 continue
@@ -613,6 +651,13 @@ class Model:
         if self.primed and any(end > t - self.read_settle for end in self.read_stalls):
             raise ScenarioError(f"read stall ends too close to the frame start at cycle {t}")
 
+        # A record that a long write stall may have failed is certain only while the stall lasts
+        record = self.read_record
+        if (record is not None and record.stall is not None and t >= record.stall.end and mode.overdrive
+                and (record.width, record.height) == (width, height)):
+            raise ScenarioError(f"frame start at cycle {t} may read a reference that the write stall "
+                                f"may have failed")
+
         # Overdrive decision
         record = self.read_record if self.primed else None
         overdriven = (mode.overdrive and record is not None and not late and not idle
@@ -653,6 +698,9 @@ class Model:
         self.frame = frame
         self.last_frame_start = t
 
+        if self.stall is not None:
+            self.stall_frame_start(frame, t)
+
     def boundary(self, frame, t):
         """End of the last active line: the buffer just written becomes the read buffer."""
         frame.boundary = t
@@ -674,8 +722,10 @@ class Model:
                 record.state = "failed"
                 self.set_flag("axi_error")
 
-        # Priming for the next frame
+        # Priming for the next frame. On a record that a stall may have failed it may start or not.
         self.read_record = record
+        if record is not None and record.stall is not None:
+            self.read_bursts = None
         primed = (self.config.upcoming("mode").overdrive and record is not None
                   and record.state != "failed")
         if primed and t < self.link_up_at:
@@ -779,28 +829,138 @@ class Model:
         self.set_flag("axi_error")
 
     def write_stall(self, t, length):
-        frame = self.frame
-        if frame is None or frame.write_record is None or frame.write_record.state != "writing":
-            return
+        if self.stall is not None:
+            raise ScenarioError(f"write stall at cycle {t} while an earlier one still counts")
         end = t + mem_to_pix(length)
         following = self.next_frame_start(t)
         if following is not None and end + self.write_settle > following:
-            raise ScenarioError(f"write stall at cycle {t} reaches the next frame")
+            self.long_write_stall(t, end)
+            return
+        frame = self.frame
+        if frame is None or frame.write_record is None or frame.write_record.state != "writing":
+            return
 
-        # Entries pushed while nothing drains: 1.5 beats a word on odd lines and a header a line
-        entries = 0.0
-        for y, run in enumerate(self.frame_runs(frame)):
-            if y >= frame.height or not y & 1:
-                continue
-            first = max(run.start, t)
-            last = min(run.start + min(run.length, frame.pairs), end)
-            if last > first:
-                entries += 3 * (last - first) / 8
-            if t <= run.start < end:
-                entries += 1
+        entries = self.stall_entries(frame, t, end)
         if entries <= OVERFLOW_SAFE:
             return
         if entries < OVERFLOW_SURE:
             raise ScenarioError(f"write stall at cycle {t} may or may not overflow ({entries:.1f} entries)")
         self.set_flag("write_overrun")
         self.fail_write(frame)
+
+    def stall_entries(self, frame, start, end=math.inf):
+        """Write FIFO entries that a frame pushes from start to end while nothing drains: 1.5 beats
+        a word on odd lines and a header a line. A line's half-used last beat is a whole entry."""
+        entries = 0.0
+        beats = beat_count(2 * frame.pairs)
+        for y, run in enumerate(self.frame_runs(frame)):
+            if y >= frame.height or not y & 1:
+                continue
+            line_end = run.start + min(run.length, frame.pairs)
+            first = max(run.start, start)
+            last = min(line_end, end)
+            if last > first:
+                entries += 3 * (last - first) / 8
+                if last == line_end and run.length >= frame.pairs:
+                    entries += beats - 3 * frame.pairs / 8
+            if start <= run.start < end:
+                entries += 1
+        return entries
+
+    def last_write(self, frame):
+        """Last pair of the frame's last reference line."""
+        runs = self.frame_runs(frame)[:frame.height]
+        odd = [run for y, run in enumerate(runs) if y & 1]
+        if not odd:
+            return None
+        return odd[-1].start + min(odd[-1].length, frame.pairs) - 1
+
+    # Write stalls over several frames
+
+    def long_write_stall(self, t, end):
+        """AWREADY and WREADY low from t past the next frame start. Nothing leaves the write FIFO
+        until end, so the entries add up frame by frame."""
+        for start, hold_end in self.response_holds:
+            if start < end + self.write_settle and t < hold_end + self.write_settle:
+                raise ScenarioError(f"response hold from cycle {start} overlaps the write stall at cycle {t}")
+        stall = WriteStall(t, end)
+        self.stall = stall
+        self.long_stalls.append(stall)
+        self.write_bursts = None
+        self.update_stall_margins(stall)
+
+        # The frame in progress counts from the stall start, its mark too if it may still be due
+        frame = self.frame
+        if frame is None or frame.write_record is None or frame.write_record.state != "writing":
+            return
+        last = self.last_write(frame)
+        if last is not None and last + OUTCOME_EARLIEST > t:
+            self.stall_frame(stall, frame, t)
+
+    def stall_frame_start(self, frame, t):
+        stall = self.stall
+        if t < stall.end:
+            if frame.write_record is not None:
+                self.stall_frame(stall, frame, t)
+            return
+
+        # Frames after the stall write only once the FIFO has drained
+        record = frame.write_record
+        runs = self.frame_runs(frame)
+        if record is not None and len(runs) > 1 and runs[1].start < stall.end + stall.drain:
+            if stall.state != "clear" or stall.entries + self.stall_entries(frame, t) > OVERFLOW_SAFE:
+                raise ScenarioError(f"frame at cycle {t} writes before the write FIFO drains after the stall "
+                                    f"ending at cycle {stall.end}")
+        if t >= stall.end + stall.drain:
+            self.stall = None
+
+    def stall_frame(self, stall, frame, t):
+        """One frame's writes inside a long stall.
+
+        A frame fails when its own headers and beats, on top of everything pushed before it in
+        the stall, surely overflow the FIFO, and so does every later frame of the stall, since
+        the first overflow leaves pad beats or a mark waiting. A frame's own mark never fails it.
+        """
+        record = frame.write_record
+        entries = self.stall_entries(frame, t, stall.end)
+        total = stall.entries + entries
+        stall.entries = total + 1
+        stall.answers += frame.height // 2 + 1
+        self.update_stall_margins(stall)
+        if stall.state == "clear" and total <= OVERFLOW_SAFE:
+            return
+
+        last = self.last_write(frame)
+        if last is not None and last + OUTCOME_EARLIEST > stall.end:
+            raise ScenarioError(f"frame at cycle {frame.start} writes across the end of the write stall "
+                                f"at cycle {stall.end} ({total:.1f} entries)")
+        following = self.next_frame_start(frame.start)
+        if last is not None and following is not None and last + OUTCOME_EARLIEST > following:
+            raise ScenarioError(f"frame at cycle {frame.start} may overflow after the next frame start")
+        if stall.state == "overflow" or total >= OVERFLOW_SURE:
+            stall.state = "overflow"
+            self.set_flag("write_overrun")
+            self.fail_write(frame)
+            return
+
+        # The frame may or may not overflow. Its own flag is left open, and frames that read its
+        # reference during the stall pass through either way.
+        if frame.write_error:
+            raise ScenarioError(f"frame at cycle {frame.start} may overflow before its write error response")
+        stall.state = "maybe"
+        self.mask_flags("write_overrun")
+        record.state = "failed"
+        record.stall = stall
+        frame.write_bursts = None
+
+    def update_stall_margins(self, stall):
+        """Edges after the stall until the FIFO has drained, and until every outcome is in."""
+        entries = math.ceil(stall.entries)
+        stall.drain = mem_to_pix(DRAIN_CYCLES_PER_ENTRY * entries + self.longest_write) + OUTCOME_EARLIEST
+        stall.settle = (stall.drain + self.write_settle
+                        + OUTCOME_ROUND_TRIP * (stall.answers // 4 + 1))
+
+    def check_stall_reset(self, t, domain):
+        for stall in self.long_stalls:
+            if stall.start <= t < stall.end + stall.settle:
+                raise ScenarioError(f"{domain} reset at cycle {t} during the write stall from cycle {stall.start}")

@@ -415,3 +415,12 @@ gcell edges. Area is cells and macros, with the utilization of the core.
      - 0 markers (3 of 3 items)
      - 2.52 (60%)
      - ``release-7.rst``
+   * - function-6
+     - RTL bench, coverage and mutants at 0e6da8e, with the write packer's unmarked frames; write_stall gains a 19.2 us write stall over 13 frames of 8 x 2
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``function-6.rst``

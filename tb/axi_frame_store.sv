@@ -39,7 +39,7 @@ module axi_frame_store (
   localparam int DATA_DEPTH = 64;
   localparam int LINE_BYTES = 2880;
   localparam int MAX_STALLS = 32;
-  localparam int MAX_REGIONS = 16;
+  localparam int MAX_REGIONS = 64;
   localparam logic [1:0] SLVERR = 2'b10;
 
   int errors = 0;

@@ -364,5 +364,64 @@ class Restart(unittest.TestCase):
         self.assertEqual(self.run_blanking(restart, axi=AxiSettings(read_stalls=stall)), {BOOSTED})
 
 
+class LongWriteStall(unittest.TestCase):
+    """Frames of 8 x 2 about 230 cycles apart while AWREADY and WREADY stay low."""
+
+    size = (8, 2)
+
+    def run_stall(self, stalled, after, blanking=1500):
+        """Two frames, then stalled frames inside a stall that ends 80 cycles after the last one
+        starts, a frame after cycles more, and one after the blanking."""
+        stimulus = start_run(setup_packets(self.size, table=boost_table()))
+        starts = []
+        self.colours = []
+
+        def frame(tail):
+            starts.append(stimulus.cycle)
+            self.colours.append((GREY, LIGHT)[len(starts) % 2])
+            send_lines(stimulus, [[self.colours[-1]] * 4] * 2, (38, tail))
+
+        frame(blanking)
+        frame(blanking)
+        stall_start = stimulus.cycle - 8
+        for count in range(stalled):
+            frame(184 if count < stalled - 1 else 2)
+        end = starts[-1] + 80
+        length = round((end - stall_start) * 6.734 / 6.024)
+        end = stall_start + mem_to_pix(length)
+        stimulus.until(end + after)
+        frame(blanking)
+        frame(200)
+        model = Model(4)
+        expect = model.run(stimulus.lines, AxiSettings(write_stalls=[(stall_start, length)]))
+        return expect, starts
+
+    def test_frames_written_in_the_stall(self):
+        # Three frames of four entries fit: the frame after the stall is overdriven once the
+        # outcomes have settled, and not before
+        expect, starts = self.run_stall(3, 600)
+        self.assertEqual(check_flags(expect, starts[-1]), FLAG_BIT["overdrive"])
+        for k in range(2, 6):
+            self.assertEqual(check_flags(expect, starts[k]) & FLAG_BIT["write_overrun"], 0)
+        with self.assertRaises(ScenarioError):
+            self.run_stall(3, 150)
+
+    def test_overflow_over_several_frames(self):
+        # 13 frames: up to the seventh surely fit, the eighth to tenth may overflow and the
+        # last three surely do; the frame after the stall passes through and writes
+        expect, starts = self.run_stall(13, 150)
+        for k in range(13):
+            line = fields(expect[starts[k + 3] - 1])
+            overrun, masked = line["flags"] & FLAG_BIT["write_overrun"], line["mask"] & FLAG_BIT["write_overrun"]
+            self.assertEqual((bool(overrun), bool(masked)), (k >= 10, 7 <= k < 10), f"stall frame {k + 1}")
+        self.assertEqual(check_flags(expect, starts[-1]), 0)
+        self.assertEqual(set(outputs(expect, starts[-2] + LATENCY, starts[-1] + LATENCY)), {self.colours[-2]})
+        self.assertEqual(fields(expect[-1])["flags"], FLAG_BIT["overdrive"])
+
+    def test_frame_before_the_drain(self):
+        with self.assertRaises(ScenarioError):
+            self.run_stall(13, 10)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -1,13 +1,17 @@
 # Write stalls: one within the 0.5 us budget, then one long enough to overflow the write FIFO.
 # Then small frames whose write responses are held, so that line answers and two outcomes
 # leave together and fill the outcome FIFO, and taller frames where one line answer and an
-# outcome leave back to back just before a frame start.
+# outcome leave back to back just before a frame start. Last, a stall of 19.2 us over 13
+# frames of 8 x 2, after which frames must be overdriven again.
 
-from config import size_packet
-from stimulus import (SHORT_SIZE, FrameEvents, FrameTiming, Scenario, interpolating_coefficients, mem_cycles,
-                      moving_pattern, overdrive_table, send_frame, setup_packets, start_run)
-from tcon_od import (HOLD_SETTLE_CYCLES, MEM_PERIOD_NS, OUTCOME_ROUND_TRIP, PIX_PERIOD_NS, SETTLE_CYCLES, AxiSettings,
-                     mem_to_pix)
+import random
+
+from config import mode_packet, size_packet, table_packet
+from stimulus import (BASES, SHORT_SIZE, FrameEvents, FrameTiming, Scenario, interpolating_coefficients, mem_cycles,
+                      moving_pattern, overdrive_table, send_frame, send_lines, setup_packets, start_run)
+from table import POINTS
+from tcon_od import (HOLD_SETTLE_CYCLES, MEM_PERIOD_NS, OUTCOME_EARLIEST, OUTCOME_ROUND_TRIP, PIX_PERIOD_NS,
+                     SETTLE_CYCLES, AxiSettings, mem_to_pix)
 
 # Five reference lines of one burst each, so each line is answered by one response
 SMALL_SIZE = (16, 10)
@@ -28,6 +32,32 @@ PRIMING_MARGIN = HOLD_SETTLE_CYCLES + 2 * OUTCOME_ROUND_TRIP + SETTLE_CYCLES + m
 TALL_SIZE = (16, 16)
 TALL_PERIOD = 140
 OUTCOME_MARGIN = HOLD_SETTLE_CYCLES
+
+# Frames of 8 x 2, a line every 42 cycles, each followed by a mode packet with new bases for both
+# buffers, so that every burst's address names its frame. The packet comes 2 to 6 cycles after the
+# second line's gap, and the next frame starts 137 to 141 cycles after its last word, clear of the
+# late-packet limit of 128 and the model's guard of 8 around it: about 230 cycles a frame. Frames
+# outside the stall have 1,500 cycles of blanking.
+NARROW_SIZE = (8, 2)
+NARROW_GAP = 38
+NARROW_BASE = BASES[3]
+BASE_STEP = 0x2000
+PACKET_GAP = (2, 6)
+PACKET_DISTANCE = (137, 141)
+BLANKING = 1500
+
+# AWREADY and WREADY low for 19.2 us from a few cycles before a frame start, over 13 frame starts.
+# Each frame of the stall pushes a header, two beats and a mark, so the FIFO and the master's
+# registers are full in the tenth frame, and the model counts the last three as sure overflows
+# (the eighth to tenth may or may not overflow). The frame after the stall starts 1 us after its
+# end, when the FIFO has drained, and four more follow after the blanking.
+ORDINARY_FRAMES = 3
+STALL_FRAMES = 13
+AFTER_FRAMES = 4
+STALL_LEAD = 8
+STALL_NS = 19200
+AFTER_STALL_NS = 1000
+SEED = 117
 
 
 def build(taps):
@@ -86,6 +116,51 @@ def build(taps):
     holds.append((hold_start, hold_length))
     stimulus.idle(200)
 
+    stalls.append(send_long_stall(stimulus, random.Random(SEED)))
+    stimulus.idle(200)
+
     axi = AxiSettings(seed=106, read_latency=READ_LATENCY, write_latency=WRITE_LATENCY, ready_stall_pct=0,
                       write_stalls=stalls, response_holds=holds)
     return Scenario(stimulus, axi)
+
+
+def send_narrow_frame(stimulus, rng, index):
+    """One frame of 8 x 2 and its mode packet; returns the cycle of the packet's last word."""
+    gap = rng.randint(*PACKET_GAP)
+    send_lines(stimulus, moving_pattern(NARROW_SIZE, index), (NARROW_GAP, NARROW_GAP + gap))
+    base = NARROW_BASE + BASE_STEP * (index + 1)
+    stimulus.packet(mode_packet(True, True, base, base + BASE_STEP // 2))
+    return stimulus.cycle - 2
+
+
+def send_long_stall(stimulus, rng):
+    """The frames of 8 x 2 with a random table; returns the stall."""
+    table = tuple(tuple(rng.randrange(256) for _ in range(POINTS)) for _ in range(POINTS))
+    stimulus.packets(size_packet(*NARROW_SIZE), table_packet(table),
+                     mode_packet(True, True, NARROW_BASE, NARROW_BASE + BASE_STEP // 2))
+    stimulus.idle(BLANKING)
+
+    index = 0
+    for _ in range(ORDINARY_FRAMES):
+        packet_end = send_narrow_frame(stimulus, rng, index)
+        stimulus.until(packet_end + BLANKING)
+        index += 1
+
+    stall_start = stimulus.cycle - STALL_LEAD
+    stall_length = mem_cycles(STALL_NS)
+    stall_end = stall_start + mem_to_pix(stall_length)
+    for count in range(STALL_FRAMES):
+        last_write = stimulus.cycle + NARROW_SIZE[0] + NARROW_GAP - 1
+        packet_end = send_narrow_frame(stimulus, rng, index)
+        index += 1
+        if count < STALL_FRAMES - 1:
+            stimulus.until(packet_end + rng.randint(*PACKET_DISTANCE))
+    if last_write + OUTCOME_EARLIEST > stall_end:
+        raise ValueError(f"the last frame of the stall writes past its end (cycle {last_write})")
+    stimulus.until(max(stall_end + round(AFTER_STALL_NS / PIX_PERIOD_NS), packet_end + PACKET_DISTANCE[0]))
+
+    for _ in range(1 + AFTER_FRAMES):
+        packet_end = send_narrow_frame(stimulus, rng, index)
+        stimulus.until(packet_end + BLANKING)
+        index += 1
+    return stall_start, stall_length

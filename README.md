@@ -144,7 +144,10 @@ due, and each record is judged by its own frame's responses. Each mend has a
 bench run that fails on the RTL before it (`prime_order`, `restart`,
 `line_events`; `write_stall` follows the new priming rule), and the bench
 frame store makes write data visible only at its response (runs/function-4,
-runs/function-5).
+runs/function-5). Since the freeze, 0e6da8e gives a frame that ends behind a
+waiting frame end mark no mark of its own, and the frame controller expects
+no outcome for it. The last part of `write_stall`, a write stall of 19.2 us
+over 13 frames of 8 x 2, fails on the RTL before that mend (runs/function-6).
 
 The checkout builds release-7's flow. It is release-6's with a new third
 session of the ECO stage. A register whose clock pin slews late moves beside
@@ -208,8 +211,10 @@ figure and attempts:
   is argued equivalent at the ports in runs/function-3. The catch of the
   outcome FIFO's pointer mutant by `write_stall` rests on its entry count
   and a margin of two edges (runs/function-4). The count of outcomes to be
-  dropped rests on a derived bound of fewer than 63 due frames, and no run
-  drives it near that bound (runs/function-5).
+  dropped rests on a derived bound of at most 40 due frames (one frame end
+  mark in the packer, 32 in the write FIFO, one in the write master, four in
+  the outcome FIFO and two open records) against its limit of 63, and no
+  run drives it near that bound (runs/function-5, runs/function-6).
 - The vertical blanking that priming needs (interface, about 1,050 cycles at
   a width of 1920 and 300 at 512) is derived in the specification, not
   measured on the bench.

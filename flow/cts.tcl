@@ -3,6 +3,7 @@
 # trees only, then padding on the gated side to balance the branches. The
 # SDC is read again with the built tree, and timing is repaired.
 source flow/setup.tcl
+source flow/rebuffer.tcl
 read_db $build/3_place.odb
 read_sdc $sdc
 source $platform/setRC.tcl
@@ -62,7 +63,7 @@ report_clock_skew -setup > $build/cts_skew.rpt
 # Slew and fanout first: the enables of cloned gates now reach several
 # places. Then setup, and hold at both corners with the scan paths included.
 repair_design
-repair_timing -setup -setup_margin 0.05 -max_utilization 70 -repair_tns $::env(FLOW_TNS_PERCENT)
+repair_setup 70
 repair_timing -hold -hold_margin 0.05 -max_utilization 75
 detailed_placement
 check_placement -verbose

@@ -1,5 +1,6 @@
 # Placement: global, scan stitching, repair, detailed
 source flow/setup.tcl
+source flow/rebuffer.tcl
 read_db $build/2_pdn.odb
 read_sdc $sdc
 source $platform/setRC.tcl
@@ -113,7 +114,7 @@ source flow/stitch.tcl
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
-repair_timing -setup -setup_margin 0.05 -max_utilization 70 -repair_tns $::env(FLOW_TNS_PERCENT)
+repair_setup 70
 detailed_placement
 check_placement -verbose
 global_connect

@@ -1,5 +1,6 @@
 # Routing: global route, fill, detailed route
 source flow/setup.tcl
+source flow/rebuffer.tcl
 source flow/global_route.tcl
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
@@ -45,7 +46,7 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
 # Electrical and timing repair with the global route's parasitics
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 0.05 -max_utilization 75 -repair_tns $::env(FLOW_TNS_PERCENT)
+repair_setup 75
 repair_timing -hold -hold_margin 0.05 -max_utilization 80
 detailed_placement
 global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $build/route_congestion.rpt -verbose

@@ -527,6 +527,11 @@ proc gate_area {master_name pin_name} {
   return $gate_area_of($master_name,$pin_name)
 }
 
+# runs/eco-12.tcl sources the procedures above without the session
+if {[info exists ::eco_procedures_only]} {
+  return
+}
+
 file delete $build/eco_close.rpt
 set log [open $build/eco_close.rpt w]
 eco_open 5_eco2.odb eco2

@@ -12,7 +12,11 @@ and the design itself in the specification.
 The block is not signed off: the items that miss stand in the last section.
 Unless a paragraph names another run, the figures below come from
 release-7, the layout of the RTL as frozen at a7a7f6b on the outline of
-2,544 x 1,696 um, its views and its sign-off (run release-7).
+2,544 x 1,696 um, its views and its sign-off (run release-7). The RTL has
+since been mended at 0e6da8e (run function-6) and has no layout yet, so the
+views describe a block whose write packer can still lose frame end marks in
+a write stall over four or more frames. The ports and their timing are not
+expected to change with the new layout, but no run has confirmed that.
 
 Views
 -----

@@ -968,8 +968,10 @@ the write responses, restart of a stopped previous path, events behind the
 encoder's words) and 69ed638 (line headers in a two-entry queue); release-6
 used those sources. A further fault, the pairing of write outcomes with
 records when both buffers are opened again before their outcomes arrive
-(run function-5), was mended in a7a7f6b. The RTL is now frozen at the
-sources of a7a7f6b, which release-7 used. Any later change to the RTL needs
+(run function-5), was mended in a7a7f6b, which release-7 used. Frame end
+marks lost in a write stall over several frames (run function-6) were
+mended in 0e6da8e. The RTL is now frozen at the sources of 0e6da8e, which
+no layout has used yet (run place-6). Any later change to the RTL needs
 a reason from a report, a review or a failing test, named in its commit.
 
 Floorplan

@@ -424,3 +424,21 @@ gcell edges. Area is cells and macros, with the utilization of the core.
      -
      -
      - ``function-6.rst``
+   * - eco-12 (not adopted)
+     - one closing round after the third ECO session on a copy of release-7's 5_eco.odb: clock pins moved to nearer leaves, early sinks delayed, drivers sized up or buffered with neighbours free to shift, reroute; no sign-off
+     - -1.067 / -0.088 (flow's extraction)
+     - not read
+     - -0.167 (fast), flow
+     - not read
+     - not run
+     - 2.52 (60%)
+     - ``eco-12.rst``
+   * - place-6 (stopped)
+     - make -j2 build/flow/5_eco2.odb from the RTL at 0e6da8e, stopped in routing; placement and clock stage again with rebuffer series taken out, stopped
+     - -1.041 / -0.666 (clock stage, placement parasitics)
+     - not read
+     - +0.052 (slow), flow
+     - 207 at placement (4,005 at routing in the first run)
+     - not run
+     - not read
+     - ``place-6.rst``

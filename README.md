@@ -11,7 +11,9 @@ over two AXI4 masters at 166 MHz. The block is one flat level with ten
 
 Release 1.4. The block is built from RTL to GDS and its hand-off views, and
 it is not signed off: the misses below stand in `signoff/pending`, each with
-its figure and run.
+its figure and run. The layout and the views are of the RTL at a7a7f6b. The
+RTL has since been mended at 0e6da8e (function-6), and no layout of that RTL
+exists yet (see Status).
 
 ![Routed layout](runs/release-7.png)
 
@@ -27,24 +29,26 @@ the east edge.
 ## Targets and results
 
 Each figure names the run that made it; runs/ has the records. Release-7 is
-the release run, on the RTL as function-5 mended it (commit a7a7f6b): the
+the release run, on the RTL as function-5 mended it (commit a7a7f6b), not on
+the RTL of this checkout: the
 flow to `5_eco2.odb` from the RTL, the ECO stage's third session at d5aa7e9
 (registers with late-slewing clock pins moved beside their clock drivers,
 leaf clock buffers only within the clock's arrival window, slow-edged drivers
 on near-failing paths sized up or buffered), the final stage and the views,
 then `make -j2 signoff SIGNOFF_FLAGS=--record` at f741915 (runs/release-7
-gives each step). The flow inputs of this checkout are those of the run.
+gives each step). The flow of this checkout is the run's with one more step
+(see Status). The function-level rows are of this checkout's RTL.
 Release-7 meets the `pix_clk` insertion cap that release-6 missed, but it is
 worse than release-6 in setup, slew and capacitance, register clock slew and
 `mem_clk` skew, and it still misses the `pix_clk` skew cap (see Status).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| sustained rate, full load | 2.0 pixels a clock | 2.000 | function-5 (bench `full_load`); release-7 (sign-off `goals`) |
-| latency, input to output | at most 6 cycles | 6 | function-5; release-7 |
-| bench runs against the model | all pass | 12 of 12, with the overdrive rule checked over the frame | function-5; sign-off `bench` 16 of 16 in release-7 |
-| line and branch coverage | 90% each | 99.72% and 99.02% | function-5 |
-| mutants caught, all modules / control | 85% / 70% | 90.0% / 95% (27 of 30, 19 of 20) | function-5 |
+| sustained rate, full load | 2.0 pixels a clock | 2.000 | function-6 (bench `full_load`); release-7 (sign-off `goals`) |
+| latency, input to output | at most 6 cycles | 6 | function-6; release-7 |
+| bench runs against the model | all pass | 12 of 12, with the overdrive rule checked over the frame | function-6 (sign-off `bench` 16 of 16) |
+| line and branch coverage | 90% each | 99.72% and 99.03% | function-6 |
+| mutants caught, all modules / control | 85% / 70% | 90.0% / 95% (27 of 30, 19 of 20) | function-6 |
 | cells at synthesis (`TAPS` 4) | about 32,000 | 48,554 cells, 45,648 without buffers and ties, 43% over | release-7 (sign-off `size`) |
 | outline | 3:2, at most 4,314,624 um2 | 2,544 x 1,696 um, 4,314,624 um2 | release-7 (sign-off `goals`) |
 | design area | | 2,522,052 um2 (cells 1,627,192, macros 894,860), 60.3% of the core | release-7 |
@@ -131,10 +135,10 @@ proof (`formal/line_buffer.sby`), Python 3, and the IHP SG13G2 kit in
 
 ## Status
 
-Release 1.4. The RTL is frozen at the sources of commit a7a7f6b
+Release 1.4. The RTL is frozen at the sources of commit 0e6da8e
 (specification, RTL freeze): the sources frozen at 78a3053 with the three
-mends of function-4 and the one of function-5, each with its reason in its
-commit. Priming reads a line of a record whose outcome is still due only
+mends of function-4 and those of function-5 and function-6, each with its
+reason in its commit. Priming reads a line of a record whose outcome is still due only
 after that line's write response. A restart of a stopped previous path
 fetches from line 0. Frame and line events reach the write packer behind the
 encoder's words, and a cut line sets `stat_write_overrun` once. When a
@@ -144,13 +148,31 @@ due, and each record is judged by its own frame's responses. Each mend has a
 bench run that fails on the RTL before it (`prime_order`, `restart`,
 `line_events`; `write_stall` follows the new priming rule), and the bench
 frame store makes write data visible only at its response (runs/function-4,
-runs/function-5). Since the freeze, 0e6da8e gives a frame that ends behind a
-waiting frame end mark no mark of its own, and the frame controller expects
-no outcome for it. The last part of `write_stall`, a write stall of 19.2 us
-over 13 frames of 8 x 2, fails on the RTL before that mend (runs/function-6).
+runs/function-5). A frame that ends behind a waiting frame end mark gets no
+mark of its own, and the frame controller expects no outcome for it, so a
+write stall over any number of frames leaves the pairing of outcomes with
+records exact. The last part of `write_stall`, a write stall of 19.2 us over
+13 frames of 8 x 2, fails on the RTL before that mend (runs/function-6).
 
-The checkout builds release-7's flow. It is release-6's with a new third
-session of the ECO stage. A register whose clock pin slews late moves beside
+That mend is in no layout. A run from 0e6da8e with release-7's flow placed
+the block much worse than release-7 (-0.883 ns of setup after placement
+against +0.018 ns, 207 overflowing gcells against 4, -1.222 ns after the
+clock stage against -0.152 ns) and was stopped in routing. Its placement had
+strung 17 rebuffer cells along one path and its clock stage series of up to
+31; with those taken out the placement and clock stage reached -0.775 and
+-1.041 ns, and the run was stopped again (runs/place-6). The layout, the
+committed views and every layout figure in this file are therefore
+release-7's, of the RTL at a7a7f6b, whose write packer still loses frame end
+marks in a write stall over four or more frames. `make signoff` on this
+checkout builds a new layout from 0e6da8e, whose figures no run has
+measured.
+
+The checkout builds release-7's flow with one step added: after each setup
+repair of placement, the clock stage and routing, every series of four or
+more rebuffer cells is taken out and setup is repaired again without
+buffering (`flow/rebuffer.tcl`, runs/place-6). No run has taken it past the
+clock stage. Release-7's flow is release-6's with a new third session of the
+ECO stage. A register whose clock pin slews late moves beside
 its leaf clock driver where its data paths keep 1.0 ns of setup slack and
 the driver's arrival keeps the sink inside the window that the `pix_clk`
 caps leave; the others get leaf clock buffers only where the group's latest
@@ -159,7 +181,11 @@ arrival plus 0.2 ns stays in that window, and a buffer legalized more than
 within 0.05 ns of setup are sized up or buffered. The third session as
 release-6, eco-10 and eco-11 ran it is kept in `runs/release-6-eco_close.tcl`,
 `runs/eco-10.tcl` and `runs/eco-11.tcl`, outside the build and CI; they ran
-at commits a5f9fe4, ccd8731 and 7781578. The committed views are
+at commits a5f9fe4, ccd8731 and 7781578. A closing round after the third
+session, which moved late clock pins to nearer leaves and let neighbours
+shift for sized and added cells in the full pin channels, made every
+`pix_clk` figure worse on release-7's database and is not in the flow
+(`runs/eco-12.tcl`, runs/eco-12). The committed views are
 release-7's, which its sign-off's `rebuilt` check held equal to the ones it
 rebuilt.
 
@@ -173,7 +199,8 @@ insertion check meets the insertion cap and misses the skew cap at maximum
 RC, and every other check meets its bar. It is not signed off.
 
 Release-7 holds neither release-6's setup, electrical and clock slew figures
-nor release-5's register clock slew, and misses the `pix_clk` skew cap. The
+nor release-5's register clock slew, and misses the `pix_clk` skew cap, and
+no later layout repairs that. The
 RTL mend needed a new
 run from the RTL, whose routing and first two ECO sessions left -0.238 ns
 of setup where release-6's had left -0.017 ns, and the third session's new
@@ -215,6 +242,17 @@ figure and attempts:
   mark in the packer, 32 in the write FIFO, one in the write master, four in
   the outcome FIFO and two open records) against its limit of 63, and no
   run drives it near that bound (runs/function-5, runs/function-6).
+- The pin-channel rows between the line macros are 96 to 100% full after
+  release-7's third ECO session (runs/eco-12). No ECO can size up or add a
+  cell there without shifting its neighbours, which rerouted clock and
+  signal nets worse than before. The misses in those channels need room
+  left there at placement, which no run has tried.
+- In a copy of the bench built at `TAPS` 6 outside the project, `late_fetch`
+  fails with one flag mismatch (cycle 8778: the model expects
+  `stat_late_fetch`, the design reports `stat_overdrive`), with and without
+  function-6's change. The project's bench runs at `TAPS` 4 only, since
+  sign-off does not let it override the design's parameters. The cause has
+  not been looked into (runs/function-6).
 - The vertical blanking that priming needs (interface, about 1,050 cycles at
   a width of 1920 and 300 at 512) is derived in the specification, not
   measured on the bench.

@@ -7,7 +7,10 @@ after the third session their rows are full. We summed the cell widths in the
 database's rows around the line-buffer gates of the worst path (x 900 to
 1,060 um, y 1,126 to 1,172 um): 96.1 to 99.0% of each row
 is cells, the rest fillers. In the rows around ``current_fraction[7]`` (x
-1,650 to 1,800 um) it is 99.0 to 100%. A cell that is sized up or added there
+1,650 to 1,800 um) it is 99.0 to 100%. The same five rows around the
+line-buffer gates held 72 to 95% cells in release-7's ``3_place.odb``, 92 to
+98.5% in its ``4_cts.odb`` and 96 to 98.5% in its ``5_route.odb``, so the
+clock stage's buffers and repairs fill them. A cell that is sized up or added there
 finds no free site while every other cell is locked, and the legalizer puts
 it far away. Release-7's buffer for ``_13881_`` (``sg13g2_nand3_1``) in front
 of ``tap_words[174]_reg`` landed at y = 1,502 um, 340 um from the gate and

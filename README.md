@@ -245,8 +245,10 @@ figure and attempts:
 - The pin-channel rows between the line macros are 96 to 100% full after
   release-7's third ECO session (runs/eco-12). No ECO can size up or add a
   cell there without shifting its neighbours, which rerouted clock and
-  signal nets worse than before. The misses in those channels need room
-  left there at placement, which no run has tried.
+  signal nets worse than before. The same rows held 72 to 95% after
+  release-7's placement and 92 to 98.5% after its clock stage. The misses
+  in those channels need room kept there through the clock stage, which no
+  run has tried.
 - In a copy of the bench built at `TAPS` 6 outside the project, `late_fetch`
   fails with one flag mismatch (cycle 8778: the model expects
   `stat_late_fetch`, the design reports `stat_overdrive`), with and without
